@@ -1,0 +1,420 @@
+..
+   ======================================================================
+   specification.rst        Tunny-OCE function, timing and floorplan
+   ======================================================================
+
+=======================
+Tunny-OCE Specification
+=======================
+
+1 Design
+========
+
+Tunny-OCE is the outer-code engine of a nearline hard-disk drive SoC. It recovers the failed sectors of a track by Reed-Solomon erasure decoding across a group of sectors, and on write it produces the four parity sectors of a group. The inner LDPC decoder delivers sectors over a 64-bit AXI4-Stream input, with an erasure flag for every symbol. The engine returns the corrected symbols of the failed sectors, each with a resolved flag, over a 64-bit AXI4-Stream output as priors for the next inner pass. Passes are started and observed over a register ring on its own clock. The ports, the ring protocol and the registers are given in the Tunny-OCE Interface Specification.
+
+The block is one flat hard macro on ASAP7 with about 48,000 cells and eight SRAMs, closed at 1.0 GHz at the SS corner (0.63 V, 100 C). The top module is tunny_oce. Its parameter LANES sets the number of decoder lanes. LANES is 2 at plan and is set to 1, 2 or 4 after the first synthesis, whichever comes nearest 48,000 cells. Three lanes are not offered, because 4,096 / 3 is not whole and a group of columns would straddle two bank words.
+
+1.1 Code
+--------
+
+The code is Reed-Solomon over GF(2^8) with the primitive polynomial x^8+x^4+x^3+x^2+1 (0x11D) and alpha = 0x02. A group holds up to 255 sectors of 4,096 bytes. Byte column c (0 to 4,095) of every sector forms one codeword, and sector s has the locator alpha^s. The parity roots are alpha^0 to alpha^3. With r_s the symbol of sector s in a column, the column has the four syndromes ::
+
+    S_j = sum over s of r_s alpha^(s j),    j = 0 to 3
+
+Parity sectors take indices 0 to 3 and data sectors 4 to 254, so a shortened group of n sectors uses indices 0 to n-1. The sectors of a group carry distinct indices. Index 255 is never valid, because alpha^255 = alpha^0 repeats the locator of sector 0. Results are bit-exact against the reference model.
+
+2 Operation
+===========
+
+2.1 Passes
+----------
+
+The sequencer runs one pass at a time. A pass is started by a command over the ring. Ingest, Update and Encode also take a sector count (SECTOR_COUNT, 1 to 255), which is the number of sectors they read from the input. Every sector on the stream counts toward it, refused ones too. Table 1 lists the passes.
+
+.. table:: Table 1  Passes
+   :align: left
+
+   ======  =======================================  ===========================================================  ==================================
+   Pass    Stream                                   Work                                                         Time
+   ======  =======================================  ===========================================================  ==================================
+   Ingest  input, every sector of the group         syndromes from zero, failed sectors stored in slots          512 cycles per sector
+   Decode  none                                     every column solved by a lane, corrections written back      4,096 / LANES cycles and the drain
+   Output  output, the stored sectors               buffer symbols with resolved flags                           512 cycles per sector
+   Update  input, new decisions for stored sectors  S_j += (new xor old) alpha^(s j), buffer and flags replaced  512 cycles per sector
+   Encode  input, the data sectors                  Ingest with slots 0 to 3 preset to the parity sectors        512 cycles per sector
+   ======  =======================================  ===========================================================  ==================================
+
+A read recovery runs Ingest, Decode and Output, then Update, Decode and Output for each further inner-outer iteration. A write runs Encode, Decode and Output, and the Output returns the four parity sectors.
+
+2.2 Ingest and the slots
+------------------------
+
+The failed-sector buffer has six slots. An Ingest clears every slot and the unstored count u at its start. Every sector of the pass then enters the syndromes. The first sector of the pass, whatever it is, writes every syndrome word and every flag word with the read data taken as zero, so the syndromes start from zero and no flag or solved bit outlives its group.
+
+A slot is allocated at beat 0 of each sector whose header marks it failed, in arrival order. It records the sector index. The sector's symbols go to the slot's half of a buffer word, and its erasure flags go to the slot's bit of the flag bytes. Allocation is contiguous from slot 0. The locator X = alpha^s of each slot and its inverse powers X^-1, X^-2 and X^-3 are computed as the slot is allocated, so a Decode needs no set-up cycles.
+
+The scale factors alpha^s, alpha^2s and alpha^3s change at a sector boundary from one beat to the next, so they cannot be pass constants. The accumulator derives them from the header of every beat and carries them beside the symbols, which are delayed to match. Allocation, refusal (section 2.7) and the count u are decided at beat 0 of a sector, and they stand if the sector later ends in a framing error or an abort.
+
+2.3 Decode and the column rule
+------------------------------
+
+A Decode solves every column on its own. Let f be the number of set slot flags in the column's flag byte (bits [5:0]). Only allocated slots can hold a flag. From the first four flagged slots, with locators X_i, the lane forms the erasure locator, the evaluator and the Forney values ::
+
+    Lambda(x) = product over i of (1 + X_i x)
+    Omega(x)  = S(x) Lambda(x) mod x^4,     S(x) = S_0 + S_1 x + S_2 x^2 + S_3 x^3
+    e_i       = X_i Omega(X_i^-1) / Lambda'(X_i^-1)
+    c_i       = r_i xor e_i
+
+Table 2 gives the rule that decides whether a column is solved. It uses f and the unstored count u of section 2.7.
+
+.. table:: Table 2  Column rule
+   :align: left
+
+   =====================  ==========================================================
+   Case                   The column is solved when
+   =====================  ==========================================================
+   f + u > 4              never
+   f = 0 and u <= 4       S_0 to S_3 are all zero
+   1 <= f and f + u <= 4  Omega_k = 0 for k = f to 3, and no Lambda'(X_i^-1) is zero
+   =====================  ==========================================================
+
+With f below 4 the spare coefficients Omega_f to Omega_3 detect an unflagged error. An unstored failed sector is in the syndromes without flags, so each one needs a spare coefficient of its own, and the limit f + u <= 4 keeps one for it. Without the limit, two unstored sectors and f of 3 or less would let about one column in 255 be miscorrected. A zero Lambda'(X_i^-1) can only come from a repeated locator. Allocation refuses those, and the check remains as a guard.
+
+A solved column has its corrected symbols c_i written to the buffer, its four syndromes written as zero and its solved bit set. An unsolved column keeps its symbols and syndromes, and its solved bit is written as zero. Decode writes the solved bit of every column and changes no other flag bit. The stored syndromes therefore always equal the syndromes of the group with the buffer contents in place of the failed sectors. Update relies on this.
+
+2.4 Output
+----------
+
+Output sends the allocated slots in slot order, 512 beats each, and stops at the first slot that is not allocated. The symbols of every column come from the buffer, corrected or not, and the resolved flag of each symbol is the solved bit of its column. With no slot allocated the pass ends at once and sends nothing.
+
+2.5 Update
+----------
+
+Update takes new hard decisions for the stored sectors. For a sector whose index matches slot k, the accumulator folds the change (new xor old) into the syndromes with the slot's own scale factors. The slot's buffer symbols are replaced by the new ones, flag bit k is replaced by the new erasure flag, the solved bit is cleared and bit 7 is recomputed, in every column. The header's failed bit is ignored. A sector whose index holds no slot, such as an unstored sector or one that never failed, is accepted and dropped with the status bit update_discarded. A sector with index 255 is refused. A dropped or refused sector writes nothing, so the syndromes, the buffer and the solved bits stay as they are.
+
+2.6 Encode
+----------
+
+An Encode allocates slots 0 to 3 to the indices 0 to 3 at its start, clears slots 4 and 5 and sets u to zero. During its first sector every flag byte is written as 0x0F, which flags the four parity slots, and u_buf0 and u_buf1 are written with zero at every address. The data sectors enter the syndromes as in Ingest, and the failed bit is ignored. Every column then has f = 4, so the following Decode solves the parity symbols as erasures with a zero prior, and the Output returns the four parity sectors in index order.
+
+2.7 Refused and unstored sectors
+--------------------------------
+
+A sector is refused when its index is 255 in any pass, when it is failed in Ingest and a slot already holds its index, or when its index is 0 to 3 in Encode. A refused sector gets no slot, sets the status bit index_refused, enters the syndromes as zero and counts toward the sector count. A sector that is not failed is never refused for a held index, and repeated indices among good sectors are taken as given.
+
+A failed sector that arrives in Ingest while all six slots are held is not stored. Its symbols still enter the syndromes, and u counts it, saturating at 5. The status bit overflow is set while u is above zero. The column rule of section 2.3 then reserves a spare coefficient for each unstored sector.
+
+2.8 Framing and alignment
+-------------------------
+
+Sectors are framed by a beat counter, TLAST and the first-beat marker TUSER[17]. The conditions of a framing error are given in the Tunny-OCE Interface Specification, section 2.3. A framing error drops the offending beat and ends the pass with the framing error status after its drain. It leaves the input unaligned and sets the restricted state.
+
+The input is also unaligned after a core reset and after an abort of an input pass. While an input pass runs on an unaligned input, beats are taken and dropped until one carries the first-beat marker. That beat is taken as beat 0 and checked like any beat 0, and the input is aligned from then on. Dropped beats do not count as sectors. After a normal end the input stays aligned at a sector boundary.
+
+Syndromes are updated beat by beat, and a flag or buffer word, which covers two beats, is written after the second. A pass that ends between the two beats of a word drops that half word. Only the block sees this, because the restricted state then forces a new Ingest or Encode.
+
+2.9 Busy, drain and the end of a pass
+-------------------------------------
+
+A pass is busy from the edge at which the core accepts its start until its last SRAM write has been sampled. The drain of the posted writes and of the lane pipeline is therefore part of the pass. Output writes nothing and is busy until its last beat has been transferred. An input pass whose stream runs out before its sector count stays busy until more beats or an abort arrive.
+
+The pass ends when it is no longer busy. PASS_COUNT then advances and the end goes to the ring as an event. A start is refused while a pass is busy, drain included, so no write-back of one pass meets the next. A start accepted on the edge after the pass ends proceeds normally. The results of a start and the order in which they are checked are given in the Tunny-OCE Interface Specification, section 5.
+
+2.10 Abort
+----------
+
+An abort is always accepted, and Table 3 gives its effect on each pass. An aborted pass counts in PASS_COUNT and sets the aborted status bit. An abort while no pass is busy changes nothing else and does not count as a pass. An abort that arrives while a pass drains, after its last beat has been taken or its last column issued, finds nothing left to stop. The data written stands, but the pass still ends as aborted and sets the restricted state as Table 3 gives.
+
+.. table:: Table 3  Abort
+   :align: left
+
+   ======================  ================================================================================================  ================
+   Pass                    Effect                                                                                            Restricted state
+   ======================  ================================================================================================  ================
+   Ingest, Encode, Update  the input stops taking beats, the posted writes drain and the input becomes unaligned             set
+   Decode                  issue stops, the lanes drain, completed words are written and a partly assembled word is dropped  set
+   Output                  the sector that has started is finished through TLAST, and no further sector starts               unchanged
+   none                    no effect                                                                                         unchanged
+   ======================  ================================================================================================  ================
+
+In an aborted Decode, a syndrome word is written when its four columns have been issued, and a flag or buffer word when all sixteen columns of its address have been issued. DECODE_CYCLES and DECODE_UNSOLVED then describe the columns issued.
+
+2.11 Restricted state
+---------------------
+
+The restricted state is set by a core reset, by an abort of Ingest, Encode, Update or Decode, and by a framing error. It is cleared when an Ingest or an Encode ends normally, that is, without an abort or a framing error. Refused sectors and overflow do not count against a normal end. While the state is set, only Ingest and Encode may start, and Decode, Output and Update are refused for order.
+
+The state keeps a Decode from marking symbols resolved from syndromes that no longer match the buffer, as after a partial Decode or a partial sector. An aborted Output leaves it as it was, because Output writes nothing.
+
+3 Units
+=======
+
+Each unit is one SystemVerilog module in its own file, and every SRAM, clock gate and synchronizer is instantiated behind its wrapper. Table 4 lists the units and the regions of the floorplan in which they are placed.
+
+.. table:: Table 4  Units
+   :align: left
+
+   ====================  ==================================  ==================================================================================================  =================================
+   Unit                  Module                              Function                                                                                            Region
+   ====================  ==================================  ==================================================================================================  =================================
+   Buffer manager        oce_buffer_manager                  stream ports, header decode, framing, slot table, flag and buffer read-modify-write, output stream  north band and east
+   Syndrome accumulator  oce_syndrome_accumulator            8 symbols x 3 scale products per cycle, read-modify-write of the four banks, Update fold            west, in front of the inner banks
+   Column issue          oce_column_issue                    bank reads for the lanes, flag and buffer prefetch, write-back assembly                             center, west side
+   Decoder lane          oce_decoder_lane, LANES copies      erasure select, Lambda, Omega, Forney with GF inversion, correction                                 center
+   Sequencer             oce_sequencer                       pass control, slot constants, restricted state, counters, events                                    south band
+   Register ring node    oce_ring_node                       ring protocol, registers, clock-domain crossing, irq                                                south band
+   SRAM wrappers         oce_sram_256x128, oce_sram_256x256  macro, capture register, single-port assertion                                                      at each macro
+   Clock gate            oce_clock_gate                      ICGx1_ASAP7_75t_L with the reset ORed into the enable                                               at its unit
+   Synchronizers         oce_sync, oce_reset_sync            two-flop data and reset synchronizers                                                               south band
+   Arithmetic            oce_gf_mul, oce_gf_inv              GF(2^8) multiply and inverse                                                                        inside the units
+   ====================  ==================================  ==================================================================================================  =================================
+
+4 Memories
+==========
+
+4.1 Word layouts
+----------------
+
+The eight SRAMs are single-port ASAP7 fakeram macros with whole-word writes, no bit mask and a one-cycle read. Address a (0 to 255) holds columns 16a to 16a+15 in every macro, so one address reaches the same columns everywhere. Table 5 gives the layout of a word.
+
+.. table:: Table 5  SRAM words at address a
+   :align: left
+
+   ================  ================  ==========  ================================================================================
+   Instance          Macro             Size (um)   Contents
+   ================  ================  ==========  ================================================================================
+   u_sb0 to u_sb3    fakeram_256x128   16.72 x 84  bank b, column 16a+4b+i (i = 0 to 3) at [32i+31:32i], within it S_j at [8j+7:8j]
+   u_fl              fakeram_256x128   16.72 x 84  flag byte of column 16a+i (i = 0 to 15) at [8i+7:8i]
+   u_buf0 to u_buf2  fakeram7_256x256  33.25 x 84  macro m, slot 2m+p (p = 0, 1), column 16a+i at [128p+8i+7:128p+8i]
+   ================  ================  ==========  ================================================================================
+
+The flag byte of a column holds the bits of Table 6.
+
+.. table:: Table 6  Flag byte
+   :align: left
+
+   =====  =================================================================
+   Bits   Meaning
+   =====  =================================================================
+   [5:0]  erasure flag of slot k at bit k
+   [6]    solved
+   [7]    more than four flags, recomputed on every Ingest and Update write
+   =====  =================================================================
+
+4.2 SRAM wrappers
+-----------------
+
+Each macro is instantiated only inside its wrapper, oce_sram_256x128 or oce_sram_256x256. The macro samples its address, enables and write data at edge E0. The wrapper's capture register at the macro's pins loads the read data at E1 and holds it until the next read's E1, and no logic relies on the macro's output between reads. The wrapper asserts that no cycle carries both a read and a write, because a single-port macro would lose one of them. The kit's 256x256 view ships an empty stub, so the simulation models of both macros are the project's own. Their read data after a write cycle is undefined and is never used.
+
+Outside Decode the accumulator drives the four banks, and the buffer manager drives u_fl and the buffers. In Decode the column issue unit drives all eight, from the Decode start until its drain ends, as held by the sequencer's decode_owner register. Read data of each wrapper goes to both users.
+
+4.3 Port schedule
+-----------------
+
+Beat k of a sector carries columns 8k to 8k+7, which lie at address k/2, rounded down. Even beats reach banks 0 and 1, odd beats banks 2 and 3, and a flag or buffer word spans two beats. Table 7 gives the occupancy of the SRAM ports in each pass at full rate.
+
+.. table:: Table 7  SRAM port occupancy
+   :align: left
+
+   ===============  =========================================================  =================================================  ===================================================================
+   Pass             Syndrome banks                                             Flags                                              Buffer
+   ===============  =========================================================  =================================================  ===================================================================
+   Ingest, Update   each bank read and written once per 2 beats, 100%          read and written once per 2 beats, 100%            macro of the active slot, read and written once per 2 beats, 100%
+   Encode           as Ingest                                                  written once per 2 beats in the first sector, 50%  u_buf0 and u_buf1 written once per 2 beats in the first sector, 50%
+   Decode, LANES 2  each word read twice and written once per 8 cycles, 37.5%  1 read and 1 write per 16 columns, 25%             as the flags, in all three macros
+   Output           idle                                                       1 read per 2 beats, 50%                            macro of the slot sent, 1 read per 2 beats, 50%
+   ===============  =========================================================  =================================================  ===================================================================
+
+In Ingest, Update and Encode the write of a word follows its read within a few cycles on the same macro. TVALID may drop at any beat, so the write of one beat could fall on the edge of a later beat's read. With TVALID 1, 0, 1, 1 and a write three cycles after its read, for example, the read of banks 0 and 1 for beat 2 would meet the write for beat 0. Every read-modify-write path therefore has a one-entry posted write. The read has priority, and a write that meets a read waits in the entry and goes on the next edge. That edge carries no read of the macro, because the reads of one macro come at most every other cycle, and so one entry is enough and the input never stalls. An assertion fires if a write arrives while the entry is full, and a pass is busy until every entry is empty.
+
+In Decode, issue cycle t hands columns LANES t to LANES t + LANES - 1 to the lanes. A bank word holds four columns, so it is read on g = 4 / LANES consecutive cycles, once for each group, and each bank is read in one window of g cycles out of every 4g. The flag word and the three buffer words of an address are read together, once, with the address's first group. The words to be written back complete in registers at E12 of their last group and are written on the next edge, so the write-back delay W, from the E0 of a word's last read to its write, is 13. A bank write misses every read window of its bank only when ::
+
+    (W + g - 1) mod 4g >= g
+
+A flag and buffer write misses the reads of the following addresses only when (W - 1) mod 4g /= 0. Table 8 gives the values of W that each rule excludes and the wait that W = 13 meets.
+
+.. table:: Table 8  Decode write-back against the reads
+   :align: left
+
+   =====  =  =====================  ================================  ================================  ==============================
+   LANES  g  Read window of a bank  W excluded by the banks (mod 4g)  W excluded by the flags (mod 4g)  Wait at W = 13
+   =====  =  =====================  ================================  ================================  ==============================
+   1      4  4 cycles of 16         13, 14, 15, 0                     1                                 bank writes up to 4 cycles
+   2      2  2 cycles of 8          7, 0                              1                                 none
+   4      1  1 cycle of 4           0                                 1                                 flag and buffer writes 1 cycle
+   =====  =  =====================  ================================  ================================  ==============================
+
+A Decode write that meets a read therefore waits in a one-entry posted write, as in the input passes, and the read goes first. A bank's word register is its entry, and it is empty again before the bank's next word completes. Flag and buffer reads are at least four cycles apart, so a waiting write always goes on the next edge. The wrapper's assertion catches any miss.
+
+5 Decoder lane and latency
+==========================
+
+Each cycle the column issue unit reads one bank word and hands LANES consecutive columns of it to the lanes. A word is read again for each of its groups, so no column waits in a window and the latency is fixed by construction. The flag and buffer words of an address are read with the address's first group and held for the rest. Table 9 gives the lane stages. Edge E0 is the clock edge at which the bank samples the column's read address.
+
+.. table:: Table 9  Lane stages
+   :align: left
+
+   ======  ============================================================================================================
+   Edge    Stage
+   ======  ============================================================================================================
+   E1      bank read data captured at the macro's pins
+   E2      lane input register, after the bus run across the die
+   E3      erasure select of the first four flagged slots, with X_i, X_i^-1, X_i^-2 and X_i^-3, and the test f + u <= 4
+   E4      Lambda pairs (1 + X_1 x)(1 + X_2 x) and (1 + X_3 x)(1 + X_4 x)
+   E5      Lambda as the product of the pairs
+   E6      Omega = S Lambda mod x^4 and the spare-coefficient check
+   E7      Omega(X_i^-1) and Lambda'(X_i^-1) for each erasure
+   E8, E9  GF inversion of Lambda'(X_i^-1), with X_i Omega(X_i^-1) beside it
+   E10     e_i and c_i = r_i xor e_i
+   E11     slot map back and lane output register
+   ======  ============================================================================================================
+
+A column takes 11 edges from E0 to its lane output register, against the specification's bound of 16. No stage waits on data, so the count is the same for zero to four erasures. The five spare edges are kept for balancing the Forney stages around the inversion after the first placed timing, not for new function. Each stage holds at most one level of GF multiplication and its XOR sum, and the inversion is split over two stages.
+
+6 Decode pass time and counters
+===============================
+
+A Decode issues LANES columns a cycle, so its issue takes 4,096 / LANES cycles, which is 2,048 at LANES 2. The first issue's E0 is the edge after the one at which the core accepts the start, because the slot constants are ready from allocation. The drain follows, and the pass stays busy through it until the last write has landed, 13 edges after the last issue or later where that write waits on a read (section 4.3).
+
+The sequencer measures every Decode with three counters, which the ring reads as DECODE_CYCLES, DECODE_LATENCY and DECODE_UNSOLVED. DECODE_CYCLES counts the edges after the accepting edge up to and including the last issue's E0. It reads 4,096 / LANES when no set-up cycle precedes the first issue, and it shows every one that does. DECODE_LATENCY counts the edges from the first column's E0 to its lane output register and reads 11. DECODE_UNSOLVED counts the unsolved columns among those issued.
+
+The testbench reads these registers after each Decode and prints them as FIGURE lines. It prints decode_pass_cycles and lanes, and decode_latency_e0 to decode_latency_e4 after Decodes whose first column carries zero to four flags. It also times each Decode from the start command to the pass-end interrupt, so a counter that missed cycles would show at the ports. The figures stream_in_cycles_per_sector and stream_out_cycles_per_sector are measured at the stream ports and must not exceed 512.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+Table 10 lists the clocks. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock in every mode, and hold also closes at the FF corner.
+
+.. table:: Table 10  Clocks
+   :align: left
+
+   ========  ========  ===========  ============  ===================================================
+   Clock     Port      func period  shift period  Drives
+   ========  ========  ===========  ============  ===================================================
+   clk       clk       1.0 ns       10 ns         all logic except the ring node, and the eight SRAMs
+   ring_clk  ring_clk  10 ns        10 ns         the ring node and irq
+   ========  ========  ===========  ============  ===================================================
+
+The two clocks are asynchronous in func mode. Commands go from the ring node to the core, and status snapshots from the core to the ring node, through four-phase request and acknowledge handshakes. The request and the acknowledge pass through oce_sync synchronizers, and the data is held stable while the request is up, so only those two bits are synchronized. Every crossing is bounded by set_max_delay -ignore_clock_latency of one core period, with set_false_path -hold. These bounds are the only timing exceptions, and no multicycle path is used.
+
+7.2 Resets
+----------
+
+The core reset rst_n and the ring reset ring_rst_n are active low. Each is asserted asynchronously and released through oce_reset_sync in its own domain, which holds two DFFASRHQNx1 flops that clear at once and release on the clock. Each reset is also synchronized into the other domain in the same way. Logic uses the synchronized reset as a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Only control state is reset, and datapath registers and SRAM contents are not. Every clock-gate enable is ORed with its domain's reset, so gated flops see reset edges. Each reset must be held low for at least four cycles of its own clock.
+
+Table 11 gives the release. Edge 1 is the first rising edge of the domain's clock at which its reset input is high.
+
+.. table:: Table 11  Reset release
+   :align: left
+
+   ====  ======================================  =================================
+   Edge  Core, clk                               Ring node, ring_clk
+   ====  ======================================  =================================
+   1     first synchronizer stage released       first synchronizer stage released
+   2     synchronized reset released             synchronized reset released
+   3     first level of the reset tree released  node released
+   4     second level released, units released   first ring word taken
+   5     first edge at which the units run
+   ====  ======================================  =================================
+
+A core reset alone stops the core at once. The synchronized reset clears asynchronously, and s_axis_tready and m_axis_tvalid, which are ANDed with it, fall with it, so no stream transfer completes on the edge after rst_n falls. A running pass is lost without counting. The slots, u, PASS_COUNT, the status bits and the Decode counters are cleared, the input becomes unaligned and the restricted state is set, so after the release only Ingest or Encode may start. The core's ends of both handshakes clear. The ring node runs on. It ends a pending command as not ready and answers for the core as not ready until the first status snapshot after the release, and the core takes a new command only after it has seen the request low since the last reset of either domain.
+
+A ring reset alone stops the ring node at once. ring_out_valid and irq fall, every ring word is dropped and the node's registers clear, so a pending command or interrupt event is lost. The core clears its ends of both handshakes while it sees the ring in reset. A running pass completes with the command it captured, and both streams run on. After the release the first status snapshot only initializes the node's copy, so a pass that ended during the ring reset raises no event. Its end shows in STATUS and PASS_COUNT.
+
+7.3 Modes and scan
+------------------
+
+There are two modes. In func mode scan_en is 0 and the clocks run as Table 10 gives. In shift mode scan_en is 1, and one 10 ns tester clock drives both clk and ring_clk, so the shift constraints time them as one synchronous clock.
+
+Full scan uses 8 chains from scan_in[7:0] to scan_out[7:0], balanced to within one flop. A lockup latch is placed wherever a chain passes from one clock domain to the other. No chain ends on the first stage of a synchronizer, because that flop samples an asynchronous input in func mode and a metastable capture must not drive a scan output directly. The flops of the reset synchronizers have no scan equivalent and stay off the chains. The RTL ties scan_out low, and the chains are stitched after synthesis.
+
+7.4 Clock gating
+----------------
+
+oce_clock_gate wraps an ICGx1_ASAP7_75t_L with the ports clk, enable, test_enable, reset and gated_clock. The reset is ORed into the enable, and test_enable is tied to scan_en, so shift reaches every gated flop. One gate serves the syndrome accumulator, one the buffer manager and one each lane. The stall of the accumulator acts through its gate's enable, which keeps that wide fanout off the data registers.
+
+8 Floorplan and clocking
+========================
+
+8.1 Core size
+-------------
+
+The core is sized from the first synthesis for 53% starting utilization, counted as standard-cell area A_cells plus SRAM area A_sram over core area ::
+
+    A_core = (A_cells + A_sram) / 0.53
+
+The eight SRAMs take 5 x 16.72 x 84 + 3 x 33.25 x 84 = 15,400 um2. With about 6,500 um2 of cells this gives about 41,300 um2. The height must hold the 12 um north band, two SRAMs of 84 um with their 2 um halos and a south band of at least 12 um, which is 196 um, and the width is the core area over the height. That gives about 210 x 197 um after rounding to the macro grid, an aspect of 1.07 against the limit of 1.5. The height grows only if the area would otherwise break the aspect limit, and the extra height goes to the south band.
+
+.. TODO-LEAD: the first synthesis gives ... cells and ... um2 of standard cells at LANES ..., and the core is then ... x ... um.
+
+8.2 Placement
+-------------
+
+The macros form two stacks that face the lanes. In the west stack the outer column (u_sb0 north, u_sb1 south) sits on the west core edge and the inner column (u_sb2 north, u_sb3 south) 12 um east of it. Both are mirrored (MY), so their pins face east, and the channel between them holds the outer banks' capture registers. The accumulator sits in front of the inner column. In the east stack the outer column (u_buf1 north, u_buf2 south) sits on the east core edge and the inner column (u_buf0 north, u_fl south) 14 um west of it, both unmirrored (R0) with pins facing west. The west stack is 45.4 um wide and the east stack 80.5 um, which leaves about 84 um between them for the lanes, with column issue on their west side.
+
+A north band 12 um high holds the stream port registers, input west of center and output east. A south band holds the sequencer, the ring node and the synchronizers. Each SRAM keeps a 2 um halo, channel mouths get soft blockages, and every channel gets its own tap column.
+
+8.3 Pins
+--------
+
+Both streams are on the north edge, facing the read channel, with the input in the west half and the output in the east half. clk and rst_n are at the center of the north edge. The ring ports, irq and the scan ports are on the south edge. Pins are on M5.
+
+8.4 Clock tree
+--------------
+
+The core tree is rooted at the clk pin at the center of the north edge. Its insertion delay and skew, both counted over every register and SRAM clock pin, are held to the figures of Table 12. The SRAM clock pins hang on the register tree with no offset. The stream port registers must sit within 30 ps of the mean arrival, because the port budgets count from it and the inner decoder is built to the same insertion delay. The ring tree drives only the ring node and is not critical.
+
+9 Power grid and IR drop
+========================
+
+The supplies are VDD and VSS. The grid has M1 and M2 followpins along the rows, M5 and M6 straps over the core, M5 straps over the M4 supply pins of each SRAM, and an M8 and M9 mesh whose top straps are the block's supply pins. Signals route on M1 to M7 only.
+
+Static IR drop must stay within 3% of 0.63 V, which is 18.9 mV, on each rail. Tunny-OCE is one flat level, so the whole limit belongs to it and is not shared out between levels. Each 256x128 is taken at 3 mW and each 256x256 at 5 mW, 30 mW in all or about 48 mA at 0.63 V, drawn through the M5 straps along the two stacks. The logic's power comes from the activity of the sustained workload run of the testbench.
+
+.. TODO-LEAD: the first power analysis gives ... mW for the logic and ... mV of worst static drop on each rail.
+
+10 Sizes and margins
+====================
+
+Table 12 gives the main sizes and margins. The derivations follow it. Figures that rest on the typical-only SRAM model are marked as estimates.
+
+.. table:: Table 12  Sizes and margins
+   :align: left
+
+   ==================  ===============================================  =======================================================================
+   Item                Figure                                           Basis
+   ==================  ===============================================  =======================================================================
+   Cells               about 48,000 at LANES 2, about 60% in the lanes  each lane about 60 GF multipliers, 4 inversions and 1,500 pipeline bits
+   Standard-cell area  about 6,500 um2 with scan                        10,000 scan flops at 0.37 um2 and 38,000 gates at 0.07 um2
+   Core area           about 41,300 um2                                 section 8.1
+   Logic per stage     about 840 ps at SS                               (1,000 - 30 - 60 - 25) / 1.05
+   GF multiply         250 to 300 ps at SS, LVT                         AND plane, 4-level XOR tree, 2-level reduction
+   SRAM read           about 250 ps, estimate                           220 ps with the 10% derate of a typical-only view
+   SRAM hold           1,488 inputs at 50 ps at FF, estimate            2 to 5 hold buffers each, 3,000 to 7,400 cells
+   Stream input path   about 440 ps                                     (1,000 - 450 - 30 - 25 - 30) / 1.05
+   Stream output path  about 455 ps                                     (1,000 - 400 - 30 - 60 - 30) / 1.05
+   Insertion delay     at most 350 ps at SS                             specification
+   Skew                at most 80 ps                                    specification
+   Fanout              at most 32 loads per register                    counted through buffers and inverters
+   SLVT                at most 25% of cells                             the SoC's leakage budget
+   Column latency      11 of at most 16 edges                           section 5
+   ==================  ===============================================  =======================================================================
+
+.. TODO-LEAD: the first synthesis and first placement replace the cell count, the cell area and the stage figures above with measured ones.
+
+The logic between two registers may take about 840 ps at SS. The 1,000 ps period loses 30 ps of setup uncertainty, about 60 ps of clock-to-output and 25 ps of setup, and the rest is divided by 1.05 for the 5% derate. Skew is not in this figure. The stages inside a lane are local and see little of it. The bank bus from the capture register to the lane input register (E1 to E2) spans the die, and with the full 80 ps of skew against it, about 760 ps remain for the wire and its repeaters. A GF(2^8) multiplier takes 250 to 300 ps with LVT cells, so a lane stage with one level of multiplication and its XOR sum leaves room for the wire and for the fanout of the slot constants.
+
+The macro's clock-to-output is about 220 ps on its typical-only view. With the 10% derate that such a view takes, it is about 250 ps, so the capture register at the macro's pins keeps most of the cycle for setup and skew. This is an estimate.
+
+Each SRAM input needs 50 ps of hold at FF on the typical-only model. The eight macros have 1,488 inputs, 138 on each 256x128 (128 data, 8 address and 2 enables) and 266 on each 256x256. Two to five hold buffers per input, placed in the channels, come to 3,000 to 7,400 cells, which the cell budget carries. Clocking the SRAM pins about 55 ps early instead would leave the register tree 25 ps and put the skew at 77 to 86 ps against 80 ps, so there is no clock offset. These figures are estimates.
+
+The stream ports are flop to flop with the inner decoder, and their delays (Tunny-OCE Interface Specification, section 1.2) count from the mean clock arrival at the port registers. A port register may sit 30 ps from the mean. The input path inside the block therefore has about 440 ps and the output path about 455 ps, as Table 12 derives, and both are short runs from the north band to the north edge. The ring ports and irq keep more than 5 ns inside the block.
+
+No register drives more than 32 loads, counted through buffers and inverters. Each scale-factor bit feeds 64 partial products and so needs at least two copies. The slot constants, the column select of the lanes and the synchronized core reset also fan out widely. Copies carry the keep attribute in synthesis and are set dont_touch in the flow, so that synthesis cannot merge registers that share a D input. The core reset goes out through the two-level registered tree of Table 11, and the accumulator stall acts through a clock-gate enable.
+
+LVT cells are used freely. SLVT is limited to 25% of the cells by the SoC's leakage budget and is used only where timing repair needs it.
+
+Tunny-OCE is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply.
