@@ -1,0 +1,18 @@
+// ======================================================================
+// oce_sync.sv        Two-flop synchronizer, one bit
+// ======================================================================
+
+module oce_sync (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= data_in;
+    data_out    <= first_stage;
+  end
+
+endmodule
