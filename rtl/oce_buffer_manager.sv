@@ -1041,6 +1041,13 @@ module oce_buffer_manager (
     if (output_load) begin
       m_axis_tdata <= head_data;
       m_axis_tuser <= {6'd0, stream_beat == 9'd0, 1'b0, stream_index, head_resolved};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_copy[5]) begin
+      m_axis_tlast <= 1'b0;
+    end else if (output_load) begin
       m_axis_tlast <= (stream_beat == 9'd511);
     end
   end

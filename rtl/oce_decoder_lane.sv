@@ -22,14 +22,16 @@ module oce_decoder_lane (
   output logic        out_solved
 );
 
-  // First four flagged slots by position
-  function automatic logic [3:0][5:0] position_select(input logic [5:0] flags);
+  // First four flagged slots by position. The select is flat, position i
+  // and slot k at bit 6*i + k, because Icarus takes no variable index into
+  // both dimensions of a packed array.
+  function automatic logic [23:0] position_select(input logic [5:0] flags);
     logic [2:0] rank;
     position_select = '0;
     rank = '0;
     for (int k = 0; k < 6; k++) begin
       for (int i = 0; i <= k && i < 4; i++) begin
-        position_select[i][k] = flags[k] && (rank == 3'(i));
+        position_select[6*i + k] = flags[k] && (rank == 3'(i));
       end
       rank = rank + 3'(flags[k]);
     end
@@ -43,11 +45,11 @@ module oce_decoder_lane (
   endfunction
 
   // Slot values by position
-  function automatic logic [3:0][7:0] gather(input logic [3:0][5:0] select, input logic [5:0][7:0] slots);
+  function automatic logic [3:0][7:0] gather(input logic [23:0] select, input logic [5:0][7:0] slots);
     gather = '0;
     for (int i = 0; i < 4; i++) begin
       for (int k = i; k < 6; k++) begin
-        gather[i] = gather[i] | (slots[k] & {8{select[i][k]}});
+        gather[i] = gather[i] | (slots[k] & {8{select[6*i + k]}});
       end
     end
   endfunction
@@ -390,7 +392,7 @@ module oce_decoder_lane (
   // E10  Error values e = X Omega(X^-1) / Lambda'(X^-1)
   // ======================================================================
   logic [3:0][7:0] error_e10;
-  logic [3:0][5:0] correct_e10;
+  logic [23:0]     correct_e10;
 
   for (genvar i = 0; i < 4; i++) begin : g_error
     logic [7:0] error_value;
@@ -420,7 +422,7 @@ module oce_decoder_lane (
     correction = '0;
     for (int k = 0; k < 6; k++) begin
       for (int i = 0; i <= k && i < 4; i++) begin
-        correction[k] = correction[k] | (error_e10[i] & {8{correct_e10[i][k]}});
+        correction[k] = correction[k] | (error_e10[i] & {8{correct_e10[6*i + k]}});
       end
     end
   end
