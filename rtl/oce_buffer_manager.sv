@@ -108,7 +108,10 @@ module oce_buffer_manager (
   logic [1:0]         outstanding;
   logic [SLOTS-1:0]   stream_slot;
   logic [8:0]         stream_beat;
+  logic               first_dropped;
+  logic               stream_boundary;
   logic               issue;
+  logic               push;
   logic               pop;
   logic               output_end;
 
@@ -151,44 +154,76 @@ module oce_buffer_manager (
   end
 
   // ====================================================================
-  // Input port: alignment and framing at the handshake
+  // Input port: handshake
   // ====================================================================
 
-  // Framing is judged on the port signals so that s_axis_tready falls on
-  // the edge that takes a final or offending beat, and no later beat is
-  // taken.
+  // s_axis_tready falls on the edge that takes a final or offending beat,
+  // so its framing check stays on the port signals. Every other decision
+  // waits one cycle for the input register. The beat expected next is
+  // held in registered flags, and the position compares behind them are
+  // registered too, to keep them off the port paths. A beat that breaks
+  // framing clears aligned one cycle late, which is harmless because
+  // s_axis_tready has already fallen with it.
   logic       aligned;
+  logic       expect_first;
+  logic       expect_last;
+  logic       expect_final;
   logic [8:0] position;
+  logic       position_at_510;
+  logic       last_sector;
   logic [8:0] header;
+
+  logic        input_valid;
+  logic        input_abort;
+  logic        input_aligned;
+  logic        input_zero;
+  logic        input_final_position;
+  logic        input_final;
+  logic [8:0]  input_position;
+  logic        input_at_509;
+  logic [63:0] input_data;
+  logic [17:0] input_user;
+  logic        input_last;
+
+  logic        input_counted;
+  logic        input_bad;
+  logic        take;
+  logic [8:0]  next_position;
+
+  assign input_counted = input_valid && (input_aligned || input_user[17]);
+  assign input_bad     = (input_user[17] != input_zero)
+                      || (input_last != input_final_position)
+                      || (!input_zero && (input_user[16:8] != header));
+  assign take          = input_counted && !input_bad && !input_abort;
+  assign next_position = input_counted ? input_position + 9'd1 : position;
 
   logic       accept;
   logic       in_frame;
-  logic       beat_zero;
-  logic       beat_final_position;
+  logic       advance;
+  logic       unalign;
   logic [8:0] beat_position;
-  logic       header_match;
+  logic       penultimate;
   logic       framing_bad;
-  logic       final_beat;
   logic       stop_input;
-  logic       take;
 
-  assign accept              = s_axis_tvalid && s_axis_tready;
-  assign in_frame            = aligned || s_axis_tuser[17];
-  assign beat_zero           = !aligned || (position == 9'd0);
-  assign beat_final_position = aligned && (position == 9'd511);
-  assign beat_position       = aligned ? position : 9'd0;
-  assign header_match        = (s_axis_tuser[16:8] == header);
-  assign framing_bad         = (s_axis_tuser[17] != beat_zero)
-                            || (s_axis_tlast != beat_final_position)
-                            || (!beat_zero && !header_match);
-  assign final_beat          = beat_final_position && (sectors_left == 8'd1);
-  assign stop_input          = accept && in_frame && (framing_bad || final_beat);
-  assign take                = accept && in_frame && !framing_bad && !pass_abort;
+  assign accept        = s_axis_tvalid && s_axis_tready;
+  assign in_frame      = aligned || s_axis_tuser[17];
+  assign advance       = accept && in_frame;
+  assign unalign       = (pass_abort && s_axis_tready) || (input_counted && input_bad);
+  assign beat_position = aligned ? next_position : 9'd0;
+  assign penultimate   = aligned && (input_counted ? input_at_509 : position_at_510);
+  assign framing_bad   = (s_axis_tuser[17] != expect_first)
+                      || (s_axis_tlast != expect_last)
+                      || (!expect_first && (s_axis_tuser[16:8] != header));
+  assign stop_input    = advance && (framing_bad || expect_final);
 
   always_ff @(posedge clk) begin
     if (!reset_n_copy[0]) begin
       s_axis_tready <= 1'b0;
       aligned       <= 1'b0;
+      expect_first  <= 1'b1;
+      expect_last   <= 1'b0;
+      expect_final  <= 1'b0;
       position      <= 9'd0;
     end else begin
       if (start_input) begin
@@ -196,26 +231,63 @@ module oce_buffer_manager (
       end else if (pass_abort || stop_input) begin
         s_axis_tready <= 1'b0;
       end
-      if (pass_abort && s_axis_tready) begin
-        aligned <= 1'b0;
-      end else if (accept && in_frame) begin
-        aligned <= !framing_bad;
+      if (unalign) begin
+        aligned      <= 1'b0;
+        expect_first <= 1'b1;
+        expect_last  <= 1'b0;
+        expect_final <= 1'b0;
+      end else if (advance) begin
+        aligned      <= aligned || !s_axis_tlast;
+        expect_first <= expect_last;
+        expect_last  <= penultimate;
+        expect_final <= penultimate && last_sector;
       end
-      if (accept && in_frame) begin
-        position <= beat_position + 9'd1;
-      end
+      position        <= next_position;
+      position_at_510 <= (next_position == 9'd510);
+    end
+  end
+
+  // The header loads on every cycle that a beat 0 is expected, so that it
+  // holds the header of the beat 0 taken and no handshake term reaches it
+  always_ff @(posedge clk) begin
+    if (expect_first) begin
+      header <= s_axis_tuser[16:8];
+    end
+  end
+
+  // The count of a sector is taken off one cycle after its beat 511, and
+  // the next sector is more than 500 cycles from its own beat 511
+  always_ff @(posedge clk) begin
+    if (start_input) begin
+      sectors_left <= pass_count;
+      last_sector  <= (pass_count == 8'd1);
+    end else if (input_valid && input_final_position) begin
+      sectors_left <= sectors_left - 8'd1;
+      last_sector  <= (sectors_left == 8'd2);
+    end
+  end
+
+  // Input register
+  always_ff @(posedge clk) begin
+    if (!reset_n_copy[0]) begin
+      input_valid <= 1'b0;
+      input_abort <= 1'b0;
+    end else begin
+      input_valid <= accept;
+      input_abort <= pass_abort && s_axis_tready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept && in_frame && beat_zero) begin
-      header <= s_axis_tuser[16:8];
-    end
-    if (start_input) begin
-      sectors_left <= pass_count;
-    end else if (accept && in_frame && beat_final_position) begin
-      sectors_left <= sectors_left - 8'd1;
-    end
+    input_aligned        <= aligned;
+    input_zero           <= expect_first;
+    input_final_position <= expect_last;
+    input_final          <= expect_final;
+    input_position       <= beat_position;
+    input_at_509         <= (beat_position == 9'd509);
+    input_data           <= s_axis_tdata;
+    input_user           <= s_axis_tuser[17:0];
+    input_last           <= s_axis_tlast;
   end
 
   // ====================================================================
@@ -230,23 +302,23 @@ module oce_buffer_manager (
       stage0_abort <= 1'b0;
     end else begin
       stage0_valid <= take;
-      stage0_error <= accept && in_frame && framing_bad && !pass_abort;
-      stage0_final <= take && final_beat;
-      stage0_abort <= pass_abort && s_axis_tready;
+      stage0_error <= input_counted && input_bad && !input_abort;
+      stage0_final <= take && input_final;
+      stage0_abort <= input_abort;
     end
   end
 
   // Two copies select the sector state, the third loads it
   for (genvar c = 0; c < 3; c++) begin : g_beat_zero_copy
     (* keep *) always_ff @(posedge clk) begin
-      stage0_beat_zero[c] <= beat_zero;
+      stage0_beat_zero[c] <= input_zero;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage0_position  <= beat_position;
-    stage0_data      <= s_axis_tdata;
-    stage0_user      <= s_axis_tuser[16:0];
+    stage0_position  <= input_position;
+    stage0_data      <= input_data;
+    stage0_user      <= input_user[16:0];
   end
 
   logic [7:0] stage0_index;
@@ -422,7 +494,7 @@ module oce_buffer_manager (
 
   // After an abort only the sector already on the stream is read further
   assign issue = output_running && !issue_done && (outstanding != 2'd3)
-              && (!aborting || ((stream_beat != 9'd0) && stream_slot[issue_slot]));
+              && (!aborting || (!stream_boundary && stream_slot[issue_slot]));
 
   always_ff @(posedge clk) begin
     if (!reset_n_copy[3]) begin
@@ -928,24 +1000,23 @@ module oce_buffer_manager (
   end
 
   // ====================================================================
-  // Output pass: stream register
+  // Output pass: beat stream
   // ====================================================================
 
   logic [ENTRIES-1:0] read_entry;
   logic [7:0]         stream_index;
   logic               head_valid;
-  logic               output_load;
+  logic               skid_valid;
 
-  // Beat select for the next load, one line per entry and beat half, copy
-  // g of entry e and half h at bit 10e+5h+g
-  logic [10*ENTRIES-1:0] select_beat;
-
-  assign head_valid  = |(entry_valid & read_entry);
-  assign output_load = (!m_axis_tvalid || m_axis_tready) && head_valid && !(aborting && (stream_beat == 9'd0));
-  assign pop         = output_load && stream_beat[0];
-  assign output_end  = output_running && !m_axis_tvalid && (stream_beat == 9'd0)
-                    && !stage1.word && !stage2.word && !stage3_word
-                    && ((issue_done && !(|entry_valid)) || aborting);
+  // A beat leaves the queue whenever the skid entry is free, so the queue
+  // and its counters never wait for m_axis_tready
+  assign head_valid      = |(entry_valid & read_entry);
+  assign stream_boundary = (stream_beat == 9'd0) || first_dropped;
+  assign push            = !skid_valid && head_valid && !(aborting && stream_boundary);
+  assign pop             = push && stream_beat[0];
+  assign output_end      = output_running && !m_axis_tvalid
+                        && !stage1.word && !stage2.word && !stage3_word
+                        && (((stream_beat == 9'd0) && issue_done && !(|entry_valid)) || (aborting && stream_boundary));
 
   logic [ENTRIES-1:0] read_entry_next;
   logic               beat_half_next;
@@ -956,13 +1027,17 @@ module oce_buffer_manager (
     if (output_end) begin
       read_entry_next = 3'b001;
       beat_half_next  = 1'b0;
-    end else if (output_load) begin
+    end else if (push) begin
       beat_half_next = !stream_beat[0];
       if (pop) begin
         read_entry_next = {read_entry[ENTRIES-2:0], read_entry[ENTRIES-1]};
       end
     end
   end
+
+  // Beat select for the next push, one line per entry and beat half, copy
+  // g of entry e and half h at bit 10e+5h+g
+  logic [10*ENTRIES-1:0] select_beat;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_select_beat_copy
     for (genvar g = 0; g < 5; g++) begin : g_group
@@ -975,6 +1050,8 @@ module oce_buffer_manager (
 
   logic [63:0] head_data;
   logic [7:0]  head_resolved;
+  logic [23:0] head_user;
+  logic        head_last;
 
   always_comb begin
     head_data     = '0;
@@ -990,21 +1067,18 @@ module oce_buffer_manager (
     end
   end
 
+  assign head_user = {6'd0, stream_beat == 9'd0, 1'b0, stream_index, head_resolved};
+  assign head_last = (stream_beat == 9'd511);
+
   always_ff @(posedge clk) begin
     if (!reset_n_copy[5]) begin
-      m_axis_tvalid <= 1'b0;
-      read_entry    <= 3'b001;
-      entry_valid   <= '0;
-      outstanding   <= 2'd0;
-      stream_beat   <= 9'd0;
-      stream_slot   <= 6'b000001;
+      read_entry  <= 3'b001;
+      entry_valid <= '0;
+      outstanding <= 2'd0;
+      stream_beat <= 9'd0;
+      stream_slot <= 6'b000001;
     end else begin
       read_entry <= read_entry_next;
-      if (output_load) begin
-        m_axis_tvalid <= 1'b1;
-      end else if (m_axis_tready) begin
-        m_axis_tvalid <= 1'b0;
-      end
       if (output_end || start_output) begin
         entry_valid <= '0;
         outstanding <= 2'd0;
@@ -1019,7 +1093,7 @@ module oce_buffer_manager (
           end
         end
         outstanding <= outstanding + 2'(issue) - 2'(pop);
-        if (output_load) begin
+        if (push) begin
           stream_beat <= stream_beat + 9'd1;
           if (stream_beat == 9'd511) begin
             stream_slot <= {stream_slot[SLOTS-2:0], 1'b0};
@@ -1032,23 +1106,123 @@ module oce_buffer_manager (
   always_ff @(posedge clk) begin
     if (start_output) begin
       stream_index <= slot_index[7:0];
-    end else if (output_load && (stream_beat == 9'd511)) begin
+    end else if (push && (stream_beat == 9'd511)) begin
       stream_index <= next_stream_index;
     end
   end
 
+  // ====================================================================
+  // Output pass: output register and skid entry
+  // ====================================================================
+
+  // m_axis_tready only loads the output register and decides whether the
+  // skid entry keeps the pushed beat. The skid entry loads on every cycle
+  // that it is empty. Group g of both registers (eight data bytes, three
+  // TUSER bytes and TLAST) has its own copies of m_axis_tvalid and
+  // skid_valid, so that the port drives a few gates only.
+  localparam int OUTPUT_GROUPS = 12;
+
+  logic                     output_offer;
+  logic                     output_free;
+  logic                     output_valid_next;
+  logic                     first_drop;
+  logic                     skid_keep;
+  logic [OUTPUT_GROUPS-1:0] output_valid;
+  logic [OUTPUT_GROUPS-1:0] output_load;
+  logic [OUTPUT_GROUPS-1:0] skid_select;
+  logic [63:0]              skid_data;
+  logic [23:0]              skid_user;
+  logic                     skid_last;
+
+  assign output_offer      = skid_valid || push;
+  assign output_free       = !m_axis_tvalid || m_axis_tready;
+  assign output_valid_next = !output_free || output_offer;
+
+  // A first beat still in the skid entry when an abort is accepted has not
+  // been presented, so its sector has not started. It is dropped, and
+  // first_dropped holds the stream at the sector boundary.
+  assign first_drop = pass_abort && ((skid_valid && skid_user[17]) || (push && (stream_beat == 9'd0)));
+  assign skid_keep  = !output_free && output_offer && !first_drop;
+
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      m_axis_tdata <= head_data;
-      m_axis_tuser <= {6'd0, stream_beat == 9'd0, 1'b0, stream_index, head_resolved};
+    if (!reset_n_copy[5]) begin
+      m_axis_tvalid <= 1'b0;
+      skid_valid    <= 1'b0;
+      first_dropped <= 1'b0;
+    end else begin
+      m_axis_tvalid <= output_valid_next;
+      skid_valid    <= skid_keep;
+      if (output_end || start_output) begin
+        first_dropped <= 1'b0;
+      end else if (!output_free && first_drop) begin
+        first_dropped <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < OUTPUT_GROUPS; g++) begin : g_output_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (!reset_n_copy[5]) begin
+        output_valid[g] <= 1'b0;
+        skid_select[g]  <= 1'b0;
+      end else begin
+        output_valid[g] <= output_valid_next;
+        skid_select[g]  <= skid_keep;
+      end
+    end
+
+    assign output_load[g] = (!output_valid[g] || m_axis_tready) && output_offer;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) begin
+      if (!skid_select[g]) begin
+        skid_data[8*g +: 8] <= head_data[8*g +: 8];
+      end
+    end
+    for (int g = 0; g < 3; g++) begin
+      if (!skid_select[8 + g]) begin
+        skid_user[8*g +: 8] <= head_user[8*g +: 8];
+      end
+    end
+    if (!skid_select[11]) begin
+      skid_last <= head_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) begin
+      if (output_load[g]) begin
+        m_axis_tdata[8*g +: 8] <= skid_select[g] ? skid_data[8*g +: 8] : head_data[8*g +: 8];
+      end
+    end
+    for (int g = 0; g < 3; g++) begin
+      if (output_load[8 + g]) begin
+        m_axis_tuser[8*g +: 8] <= skid_select[8 + g] ? skid_user[8*g +: 8] : head_user[8*g +: 8];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n_copy[5]) begin
       m_axis_tlast <= 1'b0;
-    end else if (output_load) begin
-      m_axis_tlast <= (stream_beat == 9'd511);
+    end else if (output_load[11]) begin
+      m_axis_tlast <= skid_select[11] ? skid_last : head_last;
+    end
+  end
+
+  // The skid entry fills only behind a held output beat, and the flags of
+  // the expected beat follow the position. A first beat with TLAST leaves
+  // expect_first low until the next edge clears it, while s_axis_tready
+  // is already low.
+  always_ff @(posedge clk) begin
+    if (reset_n_copy[5]) begin
+      assert (!skid_valid || m_axis_tvalid);
+    end
+    if (reset_n_copy[0] && !unalign) begin
+      assert (expect_first == (!aligned || (next_position == 9'd0)));
+      assert (expect_last == (aligned && (next_position == 9'd511)));
+      assert (expect_final == (expect_last && last_sector));
     end
   end
 
@@ -1075,6 +1249,7 @@ module oce_buffer_manager (
       buffer_idle <= 1'b1;
     end else begin
       buffer_idle <= !(start_input || start_output || s_axis_tready || output_running
+                       || input_valid || input_abort
                        || stage0_valid || stage0_error || stage0_abort
                        || stage1.beat || stage1.word || stage2.beat || stage2.word || stage3_beat || stage3_word
                        || beat_valid || m_axis_tvalid
