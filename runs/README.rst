@@ -1,0 +1,23 @@
+..
+   ======================================================================
+   README.rst        Table of runs
+   ======================================================================
+
+Runs
+====
+
+Each row is one run of the flow. Timing is setup and hold at the slow and fast corner with 5% derate, ideal clocks and placement parasitics until the clock tree is built; area is standard cells without taps, in um2. A run that decided something has its own record beside this table.
+
+.. table:: Table 1  Runs
+   :align: left
+
+   ======================================  ==============  =========  =========  ========  ==========  ==========  =========
+   Record                                  Stage reached   WNS (ps)   TNS (ps)   Hold      Overflow    DRC         Area
+   ======================================  ==============  =========  =========  ========  ==========  ==========  =========
+   2026-12-20_synth_lanes.rst              synthesis       not run    not run    not run   not run     not run     7,471
+   2026-12-20_first_placement.rst          7_repair        -3,489.6   -6,979.2   -21.4     25.2        not run     8,488
+   2026-12-20_scan_enable_tree.rst         7_repair        -1.0       -1.0       -8.9      19.3        not run     8,535
+   2026-12-20_placed.rst                   7_repair        +60.9      0.0        -8.2      25.7        not run     8,622
+   ======================================  ==============  =========  =========  ========  ==========  ==========  =========
+
+Overflow is the global placer's estimate (GPL-0041); no run has been routed yet. ``runs/placed.png`` shows the placed design of 2026-12-20_placed.rst: SRAMs dark with their halos, flops blue, logic green, buffers orange, taps grey and signal pins red.

@@ -1,0 +1,69 @@
+# ======================================================================
+# tunny_oce.toml        Sign-off configuration for tunny_oce
+# ======================================================================
+
+include = "signoff/tunny_oce.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+# The kit's fakeram models OR a write into the old word, and its 256x256
+# view is an empty stub, so the project's own models stand in.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in the layout"
+
+# ======================================================================
+# Crossings
+# ======================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through oce_reset_sync in the core and in the ring domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.command_request", "u_ring_node.snapshot_ack",
+          "u_ring_node.command_ack", "u_ring_node.snapshot_request"]
+reason = "request and acknowledge of the command and status snapshot handshakes, each through oce_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_code", "u_ring_node.request_count",
+          "u_ring_node.ack_result", "u_ring_node.snapshot_data"]
+reason = "handshake data, held stable from before its request rises until the acknowledge returns"
