@@ -453,20 +453,42 @@ module oce_ring_node #(
     end
   end
 
-  // Status snapshot, sent continuously
+  // Status snapshot, sent continuously. The load enable is registered in
+  // kept copies of at most 30 bits each to bound the loads on the handshake
+  // flops, so the request rises one edge after the data is loaded.
+  localparam int SNAPSHOT_GROUP  = 30;
+  localparam int SNAPSHOT_COPIES = (176 + SNAPSHOT_GROUP - 1) / SNAPSHOT_GROUP;
+
+  logic [SNAPSHOT_COPIES-1:0] snapshot_load;
+  logic                       snapshot_idle;
+
+  assign snapshot_idle = !snapshot_request && !snapshot_ack_core && !snapshot_load[0];
+
+  for (genvar g = 0; g < SNAPSHOT_COPIES; g++) begin : g_snapshot_load_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (core_clear) begin
+        snapshot_load[g] <= 1'b0;
+      end else begin
+        snapshot_load[g] <= snapshot_idle;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_clear) begin
       snapshot_request <= 1'b0;
-    end else if (!snapshot_request && !snapshot_ack_core) begin
+    end else if (snapshot_load[0]) begin
       snapshot_request <= 1'b1;
     end else if (snapshot_request && snapshot_ack_core) begin
       snapshot_request <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!snapshot_request && !snapshot_ack_core) begin
-      snapshot_data <= status_snapshot;
+  for (genvar b = 0; b < 176; b++) begin : g_snapshot_bit
+    always_ff @(posedge clk) begin
+      if (snapshot_load[b / SNAPSHOT_GROUP]) begin
+        snapshot_data[b] <= status_snapshot[b];
+      end
     end
   end
 
