@@ -12,7 +12,7 @@ Tunny-OCE Design Review
 
 Before design work began, the plan was reviewed against the requirements by readers who had no part in it. They worked concrete cases through it step by step and reported only the faults they could show, each with its failing case. The plan was then fixed. Table 1 keeps each finding with its severity, the fix and the test or run that covers it.
 
-The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their plusargs (test=NAME). None of them has run yet. The scan shift simulation and the four-state reset simulation in Icarus are scripts still to be written. The fanout report comes from scripts/check_fanout on the placed and on the routed design, and hold at FF and skew are read after clock tree synthesis. Neither report has run yet.
+The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their plusargs (test=NAME), and the project's own scripts. Every testbench run passed on 2026-12-20 under ``signoff run --only lock,design,bench``. Runs of the flow are named as in the table of runs, and the results of every check are given in the Tunny-OCE Specification, section 11.
 
 .. list-table:: Table 1  Findings on the plan
    :header-rows: 1
@@ -28,57 +28,57 @@ The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their 
      - A column solved in the first Decode keeps its solved bit when an Update brings an unflagged change and the second Decode leaves it unsolved, so Output sends a wrong byte as resolved. A solved bit left from the previous group does the same.
      - high
      - Decode writes the solved bit of every column, 0 when unsolved, and the first sector of an Ingest writes every flag word.
-     - test=iterations, with an unflagged change after a solved Decode and a new group after a solved group (not yet run)
+     - test=update, with an unflagged change after a solved Decode and a new group after a solved group (passed)
    * - R2
      - In back-to-back Ingest of sectors 0 to 15, the first beat of sector 1 is scaled with sector 0's factors when the factors are fixed at the pass start.
      - high
      - The accumulator derives the scale factors from every beat's header and carries them beside the symbols, and Update takes the factors of its slots.
-     - test=workload and test=indices, with non-consecutive indices back to back and a wrap to a lower index, checked against the model (not yet run)
+     - test=workload, test=encode and test=indices, with non-consecutive indices back to back and a wrap from 15 to 0, checked against the model (passed)
    * - R3
      - At LANES 4 the write-back of bank 0 word a lands on the read of word a+3, 12 edges later, and at LANES 1 a write lands on a read 16 edges later. A read or a write is lost.
      - high
      - A Decode write-back that meets a read of its macro waits in a one-entry posted write, and the read goes first. The rule (W + g - 1) mod 4g >= g with g = 4 / LANES, and its counterpart for flag and buffer words, shows where this happens. With W = 13 a bank write waits at LANES 1 and a flag and buffer write at LANES 4.
-     - the SRAM wrapper assertion in every run, and Decode at LANES 1 and 4 in a build of the testbench with the parameter set on the command line, a script still to be written (not yet run)
+     - the SRAM wrapper assertion in every run (passed), and Decode at LANES 1, 2 and 4 by tests/run_lanes.sh (passed)
    * - R4
      - In Ingest with TVALID 1, 0, 1, 1 and a write three cycles after its read, the read of banks 0 and 1 for beat 2 meets the write for beat 0.
      - high
      - Every read-modify-write path has a one-entry posted write, and a read goes first.
-     - test=backpressure, with that pattern and random gaps in Ingest and Update, under the wrapper assertion (not yet run)
+     - test=backpressure, with that pattern and random gaps in Ingest and Update, under the wrapper assertion (passed)
    * - R5
      - With seven failed sectors, the unstored seventh has an error in a column where four stored sectors are flagged. f = 4 leaves no spare syndrome, so the column is solved with four wrong values.
      - high
      - Unstored failed sectors are counted in u, saturating at 5, and a column is solved only when f + u <= 4.
-     - test=overflow, where that column stays unsolved with resolved 0 (not yet run)
+     - test=decode, where that column stays unsolved with resolved 0 (passed)
    * - R6
      - Failed sectors with indices 0 and 255, or two with index 7, give Lambda' = 0. The inverse of 0 gives e = 0, and the column is marked solved with its syndromes zeroed.
      - high
      - Index 255 and a repeated failed index are refused at allocation, Encode refuses data indices 0 to 3, and a zero Lambda'(X_i^-1) leaves the column unsolved.
-     - test=erasures with headers 0 and 255 and a repeated index, and test=encode with a data index of 2 (not yet run)
+     - test=decode with headers 0 and 255 and a repeated index, and test=encode with a data index of 2 (passed)
    * - R7
      - An Update of the unstored seventh sector matches no slot, and a fallback to slot 0 folds wrong changes into all 4,096 columns.
      - high
      - A sector whose index holds no slot is taken and dropped with the status bit update_discarded.
-     - test=iterations, with an Update of the unstored sector and of a sector that never failed, syndromes and buffer unchanged (not yet run)
+     - test=update, with an Update of the unstored sector and of a sector that never failed, results unchanged (passed)
    * - R8
      - At power-up with rst_n low the clock gates are closed, so the gated flops see no edge and s_axis_tready, m_axis_tvalid and the slot table stay unknown.
      - high
      - Every clock-gate enable is ORed with its domain's reset.
-     - four-state reset simulation in Icarus, a script still to be written
+     - four-state reset simulation in Icarus by tests/reset_xcheck/run.sh (passed)
    * - R9
      - A start is accepted and rst_n falls 2 ns later. The ring side misses the acknowledge and the core replays the start after its release. s_axis_tready is also still 1 at the first edge after rst_n falls.
      - medium
      - Each reset is synchronized into the other domain, both ends of the handshake clear while either side is in reset, the core takes a request only after seeing it low since its reset and a pending command ends as not ready. Stream ready and valid are forced to 0 by the asynchronously asserted reset.
-     - test=resets, with a core reset 1 to 20 ns after a start, a ring reset with a pass-end event pending and rst_n falling just before an edge with TVALID high (not yet run)
+     - test=core_reset, with a core reset 1 to 20 ns after a start and rst_n falling just before an edge with TVALID high, and test=ring_reset with a pass-end event pending (both passed)
    * - R10
      - Each scale-factor bit feeds 64 partial products. Its copies share a D input and are merged by synthesis, so the placed netlist is back at 64 loads. The reset, the accumulator stall and the lane select also exceed 32.
      - high
      - Copies are kept (keep attribute, dont_touch), the reset goes out through a registered tree, the stall acts through the clock-gate enable, and loads are counted through buffers and inverters.
-     - scripts/check_fanout on the placed and on the routed design (not yet run)
+     - scripts/check_fanout.tcl, which found two registers at 59 loads on the placed design of run 2026-12-20_placed (fixed in the RTL, repeat pending), and on the routed design (not yet run)
    * - R11
      - A pass counter from the first to the last bank read gives 2,048 by construction and hides set-up cycles.
      - medium
      - The counter runs from the core's acceptance of the start to the last issue, and the slot constants are computed at allocation.
-     - the figure decode_pass_cycles of test=workload, and the time from the start command to the pass-end interrupt at the ports (not yet run)
+     - the figure decode_pass_cycles of test=workload, 2,048, and the time from the start command to the pass-end interrupt at the ports in every run that decodes (passed)
    * - R12
      - Taking the SRAM clock pins about 55 ps early to meet their 50 ps hold leaves 25 ps for the register tree, and the skew lands at 77 to 86 ps against 80 ps.
      - medium
@@ -88,7 +88,7 @@ The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their 
      - A sector with TLAST at beat 299, a missing TLAST or a header change at beat 256, a start during Ingest, a ring word in the first cycles after ring reset, and a chain hop between clock domains in shift with the clocks out of phase have no stated outcome.
      - medium
      - Framing by beat counter, TLAST and first-beat marker with a framing-error outcome, a busy refusal and an abort, the ring release stated in the Tunny-OCE Interface Specification, and one tester clock on both clock ports in shift.
-     - test=framing, test=commands with a start while busy and an abort in mid-Ingest, test=resets with ring words at edges 1 to 3 after the release (not yet run), and the scan shift simulation, a script still to be written
+     - test=framing, test=refusals with a start while busy, test=abort with an abort in mid-Ingest and test=ring_reset with ring words at edges 1 to 3 after the release (all passed), and the scan shift simulation by tests/scan_shift/run.sh, which passed on the netlist of the first clock tree (run 2026-12-20_scan_stitch) and has not yet run on the current netlist
 
 2 Review of the fixed plan
 ==========================
@@ -109,29 +109,29 @@ The fixed plan was reviewed again in the same way. Table 2 keeps the six cases o
      - With two or more unstored failed sectors, a column with f <= 3 could be miscorrected, about one column in 255.
      - high
      - Unstored failed sectors are counted in u, saturating at 5, and a column is solved only when f + u <= 4.
-     - test=overflow, with two unstored sectors and f of 1 to 3 (not yet run)
+     - test=decode, with two unstored sectors and f of 1 to 3 (passed)
    * - S2
      - After a core reset the input dropped beats up to the first TLAST, and so lost the first complete sector.
      - high
      - TUSER[17] marks the first beat of a sector, and an unaligned input realigns on it.
-     - test=resets, with an Ingest whose first sector follows a core reset (not yet run)
+     - test=core_reset, with an Ingest whose first sector waits across the release of a core reset (passed)
    * - S3
      - After an aborted Decode, or an abort or framing error in Ingest, Encode or Update, the next Decode could mark uncorrected symbols resolved.
      - high
      - The restricted state, in which only Ingest and Encode may start.
-     - test=commands and test=framing, with a Decode after each of these refused with result 3 (not yet run)
+     - test=abort and test=framing, with a Decode after each of these refused with result 3 (passed)
    * - S4
      - Decode write-backs could collide with a pass started during the drain.
      - high
      - A pass stays busy until its last write has landed, and a start meanwhile is refused as busy.
-     - test=commands, with a start during the drain of a Decode and of an Update (not yet run)
+     - test=refusals and test=decode, with an Output start during the drain of a Decode (passed)
    * - S5
      - An abort in mid-sector broke the framing of both streams.
      - high
      - Output finishes its sector through TLAST, and the input realigns on TUSER[17].
-     - test=commands, with an abort in mid-sector of Output and of Ingest and a following pass checked (not yet run)
+     - test=abort, with an abort in mid-sector of Output and of Ingest and a following pass checked (passed). An abort with the next beat 0 waiting in the output skid entry is checked only by a unit-level bench
    * - S6
      - The testbench never used an index above 15.
      - medium
      - Test groups use any distinct indices, and every index from 0 to 254 is covered.
-     - test=indices (not yet run)
+     - test=indices (passed)

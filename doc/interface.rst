@@ -85,7 +85,7 @@ Both streams carry TVALID, TREADY, a 64-bit TDATA, a 24-bit TUSER and TLAST, and
 2.2 Input
 ---------
 
-s_axis_tready is 1 exactly while an Ingest, Update or Encode takes beats, with no gap between sectors, so a sector takes 512 cycles when TVALID stays 1. It is 0 while no input pass runs and while the core is in reset. It falls on the edge that completes the handshake of the pass's last beat, which is the TLAST beat of its last counted sector, or of a beat that breaks the framing, so no beat is taken after either. s_axis_tready also falls on the edge at which the core accepts an abort of an input pass, and a beat whose handshake completes on that edge is dropped. An input pass whose stream runs out before its sector count keeps s_axis_tready at 1 and stays busy until more beats or an abort arrive.
+s_axis_tready is 1 exactly while an Ingest, Update or Encode takes beats, with no gap between sectors, so a sector takes 512 cycles when TVALID stays 1. It is 0 while no input pass runs and while the core is in reset. It is decided from the beat at the ports, and it falls on the edge that completes the handshake of the pass's last beat, which is the TLAST beat of its last counted sector, or of a beat that breaks the framing, so no beat is taken after either. s_axis_tready also falls on the edge at which the core accepts an abort of an input pass, and a beat whose handshake completes on that edge is dropped. Every beat taken is held in a register for one edge before framing and slot allocation act on it, and its writes and the end of the pass follow from there. An input pass whose stream runs out before its sector count keeps s_axis_tready at 1 and stays busy until more beats or an abort arrive.
 
 The input is unaligned after a core reset, after an abort of an input pass and after a framing error. While an input pass runs on an unaligned input, every beat is taken and dropped until one has TUSER[17] = 1. That beat is beat 0 of a sector and is checked like any beat 0, and the input is aligned from then on. Dropped beats do not count as sectors. A pass that ends normally leaves the input aligned.
 
@@ -110,9 +110,9 @@ The offending beat completes its handshake and is dropped, and s_axis_tready fal
 2.4 Output
 ----------
 
-m_axis_tvalid is 0 while no Output runs and while the core is in reset. An Output presents the allocated slots in slot order, 512 beats each, with the slot's index in TUSER[15:8] and TUSER[16] = 0. With m_axis_tready held at 1 it sends one beat per cycle with no gap between sectors. The pass ends on the edge that transfers the last beat of the last slot. With no slot allocated it presents nothing and ends at once.
+m_axis_tvalid is 0 while no Output runs and while the core is in reset. An Output presents the allocated slots in slot order, 512 beats each, with the slot's index in TUSER[15:8] and TUSER[16] = 0. With m_axis_tready held at 1 it sends one beat per cycle with no gap between sectors. The output stage holds two beats, the output register that drives m_axis_* and a skid entry behind it. A beat waits in the skid entry only while the beat in the output register is held by m_axis_tready at 0. The pass stays busy for a few edges after the edge that transfers the last beat of the last slot (section 5.3). With no slot allocated it presents nothing and ends at once.
 
-A sector has started once its first beat is presented. After the core accepts an abort of Output, a started sector is finished through TLAST under back-pressure, and no further sector is presented. A core reset clears m_axis_tvalid at once, even in mid-sector. The receiver must then drop the partial sector, and the next sector it receives starts with TUSER[17] = 1.
+A sector has started once its beat 0 has been presented on m_axis_tvalid. After the core accepts an abort of Output, a started sector is finished through TLAST under back-pressure, and no further sector is presented. A beat 0 that waits unseen in the skid entry when the abort is accepted is dropped, and the pass ends at the sector boundary. A core reset clears m_axis_tvalid at once, even in mid-sector. The receiver must then drop the partial sector, and the next sector it receives starts with TUSER[17] = 1.
 
 3 Register ring
 ===============
@@ -235,7 +235,7 @@ Table 9 gives the bits of IRQ_STATUS and IRQ_ENABLE.
 4.3 Core registers
 ------------------
 
-The core sends a snapshot of STATUS, PASS_COUNT, the Decode counters and the slots over a four-phase handshake again and again, with the data held stable, and the node keeps the last snapshot it has taken in. A read returns one snapshot whole, never a mix of two. A change in the core shows in these registers within 16 ring_clk cycles.
+The core sends a snapshot of STATUS, PASS_COUNT, the Decode counters and the slots over a four-phase handshake again and again, with the data held stable, and the node keeps the last snapshot it has taken in. The core raises the request one core edge after it loads the data, because the load enable is registered in copies to bound its fanout. A read returns one snapshot whole, never a mix of two. A change in the core shows in these registers within 16 ring_clk cycles.
 
 5 Commands
 ==========
@@ -285,6 +285,8 @@ The core checks a command in a fixed order. An abort is always accepted. Any oth
    6       dropped, written while a command was pending
    ======  ============================================
 
+A pass stays busy for a few edges after its last beat or its last SRAM write, while its end passes through the units. Busy falls within 16 core cycles after the last beat or the last write, whichever comes later. An Output stays busy for about four edges after the edge that transfers its last beat. The testbench found a Decode still busy 13 core cycles after its last column issue at LANES 2 (15 at LANES 1 and 7 at LANES 4). A start decided while a pass is busy is refused with result 2, so software should start the next pass only after the pass-end interrupt (section 6).
+
 A COMMAND write while a command is pending is dropped. COMMAND takes the written code, but the pending command keeps the code it carries. Result 6 is stored and IRQ_STATUS[2] is set on the edge that takes the write. The pending command goes on, and its own result replaces the 6 when it completes. When the drop and the completion fall on the same edge, the completed command's result is stored. A COMMAND write while the core is in reset sends no request and ends with result 5 one cycle later. A command pending when rst_n falls also ends with result 5, within one cycle, whether or not the core had taken it, and the core never takes it after its release.
 
 6 Interrupt
@@ -325,12 +327,12 @@ Table 13 gives the outcome wherever two requests can meet on one address or reso
    Case                                                                   Outcome
    =====================================================================  ====================================================================================================================================================================
    start of any pass while a pass is busy, drain included                 refused with result 2, the running pass is not affected
-   Decode start decided on the edge that transfers Output's last beat     refused with result 2, because Output is still busy
-   Decode start decided on the edge after Output's last beat              accepted
+   start decided within 16 core cycles after a pass's last beat or write  refused with result 2 while that pass is still busy, accepted once busy has fallen (section 5.3)
    abort while no pass is busy                                            result 1, nothing else changes and no pass is counted
    abort during Ingest, Encode or Update                                  result 1, s_axis_tready falls on the accepting edge and a beat taken on that edge is dropped, the pass ends aborted after its drain, input unaligned, restricted set
    abort during Decode                                                    result 1, issue stops, the pass ends aborted after its drain, restricted set
    abort during Output                                                    result 1, a started sector is finished through TLAST, the pass ends aborted, restricted unchanged
+   abort during Output with the next beat 0 waiting in the skid entry     result 1, that beat is dropped and never presented, the pass ends aborted at the sector boundary
    abort while a pass drains after its last beat or last issue            result 1, the data written stands, and the pass ends aborted after its drain with the restricted state as for an abort of that pass
    Decode, Output or Update start in the restricted state                 refused with result 3
    COMMAND write while a command is pending                               dropped, result 6 and IRQ_STATUS[2] on the edge of the write, the pending command's result replaces 6 when it completes and wins if both fall on one edge

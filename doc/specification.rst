@@ -12,7 +12,7 @@ Tunny-OCE Specification
 
 Tunny-OCE is the outer-code engine of a nearline hard-disk drive SoC. It recovers the failed sectors of a track by Reed-Solomon erasure decoding across a group of sectors, and on write it produces the four parity sectors of a group. The inner LDPC decoder delivers sectors over a 64-bit AXI4-Stream input, with an erasure flag for every symbol. The engine returns the corrected symbols of the failed sectors, each with a resolved flag, over a 64-bit AXI4-Stream output as priors for the next inner pass. Passes are started and observed over a register ring on its own clock. The ports, the ring protocol and the registers are given in the Tunny-OCE Interface Specification.
 
-The block is one flat hard macro on ASAP7 with about 48,000 cells and eight SRAMs, closed at 1.0 GHz at the SS corner (0.63 V, 100 C). The top module is tunny_oce. Its parameter LANES sets the number of decoder lanes. LANES is 2 at plan and is set to 1, 2 or 4 after the first synthesis, whichever comes nearest 48,000 cells. Three lanes are not offered, because 4,096 / 3 is not whole and a group of columns would straddle two bank words.
+The block is one flat hard macro on ASAP7, planned at about 48,000 cells with eight SRAMs and closed at 1.0 GHz at the SS corner (0.63 V, 100 C). The top module is tunny_oce. Its parameter LANES sets the number of decoder lanes and may be 1, 2 or 4. It is 2, the count that came nearest 48,000 cells in the first synthesis (section 10). Three lanes are not offered, because 4,096 / 3 is not whole and a group of columns would straddle two bank words.
 
 1.1 Code
 --------
@@ -116,7 +116,7 @@ Syndromes are updated beat by beat, and a flag or buffer word, which covers two 
 2.9 Busy, drain and the end of a pass
 -------------------------------------
 
-A pass is busy from the edge at which the core accepts its start until its last SRAM write has been sampled. The drain of the posted writes and of the lane pipeline is therefore part of the pass. Output writes nothing and is busy until its last beat has been transferred. An input pass whose stream runs out before its sector count stays busy until more beats or an abort arrive.
+A pass is busy from the edge at which the core accepts its start until a few edges after its last SRAM write has been sampled, while its end passes through the units to the sequencer. The drain of the posted writes and of the lane pipeline is therefore part of the pass. Output writes nothing and is busy until a few edges after its last beat has been transferred. The bound on these edges is given in the Tunny-OCE Interface Specification, section 5.3. An input pass whose stream runs out before its sector count stays busy until more beats or an abort arrive.
 
 The pass ends when it is no longer busy. PASS_COUNT then advances and the end goes to the ring as an event. A start is refused while a pass is busy, drain included, so no write-back of one pass meets the next. A start accepted on the edge after the pass ends proceeds normally. The results of a start and the order in which they are checked are given in the Tunny-OCE Interface Specification, section 5.
 
@@ -274,7 +274,7 @@ A column takes 11 edges from E0 to its lane output register, against the specifi
 6 Decode pass time and counters
 ===============================
 
-A Decode issues LANES columns a cycle, so its issue takes 4,096 / LANES cycles, which is 2,048 at LANES 2. The first issue's E0 is the edge after the one at which the core accepts the start, because the slot constants are ready from allocation. The drain follows, and the pass stays busy through it until the last write has landed, 13 edges after the last issue or later where that write waits on a read (section 4.3).
+A Decode issues LANES columns a cycle, so its issue takes 4,096 / LANES cycles, which is 2,048 at LANES 2. The first issue's E0 is the edge after the one at which the core accepts the start, because the slot constants are ready from allocation. The drain follows, and the pass stays busy through it until a few edges after the last write has landed. That write lands 13 edges after the last issue, or later where it waits on a read (section 4.3).
 
 The sequencer measures every Decode with three counters, which the ring reads as DECODE_CYCLES, DECODE_LATENCY and DECODE_UNSOLVED. DECODE_CYCLES counts the edges after the accepting edge up to and including the last issue's E0. It reads 4,096 / LANES when no set-up cycle precedes the first issue, and it shows every one that does. DECODE_LATENCY counts the edges from the first column's E0 to its lane output register and reads 11. DECODE_UNSOLVED counts the unsolved columns among those issued.
 
@@ -346,14 +346,14 @@ The core is sized from the first synthesis for 53% starting utilization, counted
 
     A_core = (A_cells + A_sram) / 0.53
 
-The eight SRAMs take 5 x 16.72 x 84 + 3 x 33.25 x 84 = 15,400 um2. With about 6,500 um2 of cells this gives about 41,300 um2. The height must hold the 12 um north band, two SRAMs of 84 um with their 2 um halos and a south band of at least 12 um, which is 196 um, and the width is the core area over the height. That gives about 210 x 197 um after rounding to the macro grid, an aspect of 1.07 against the limit of 1.5. The height grows only if the area would otherwise break the aspect limit, and the extra height goes to the south band.
+The eight SRAMs take 5 x 16.72 x 84 + 3 x 33.25 x 84 = 15,401 um2. The plan assumed about 6,500 um2 of cells, which would have given about 41,300 um2. The first synthesis at LANES = 2 gave 7,471 um2 of standard cells (run 2026-12-20_synth_lanes). The netlist of run 2026-12-20_placed has 8,712 um2 with its scan flops swapped in, and the core takes 45,513 um2.
 
-.. TODO-LEAD: the first synthesis gives ... cells and ... um2 of standard cells at LANES ..., and the core is then ... x ... um.
+The height must hold the 12 um north band, two SRAMs of 84 um with their 2 um halos and a south band of at least 12 um, which comes to 196.56 um on the macro grid. The width is the core area over the height, 231.55 um, and the aspect is 1.18 against the limit of 1.5. The height grows only if the area would otherwise break the aspect limit, and the extra height goes to the south band. Utilization measured 52.8% after global placement (run 2026-12-20_placed).
 
 8.2 Placement
 -------------
 
-The macros form two stacks that face the lanes. In the west stack the outer column (u_sb0 north, u_sb1 south) sits on the west core edge and the inner column (u_sb2 north, u_sb3 south) 12 um east of it. Both are mirrored (MY), so their pins face east, and the channel between them holds the outer banks' capture registers. The accumulator sits in front of the inner column. In the east stack the outer column (u_buf1 north, u_buf2 south) sits on the east core edge and the inner column (u_buf0 north, u_fl south) 14 um west of it, both unmirrored (R0) with pins facing west. The west stack is 45.4 um wide and the east stack 80.5 um, which leaves about 84 um between them for the lanes, with column issue on their west side.
+The macros form two stacks that face the lanes. In the west stack the outer column (u_sb0 north, u_sb1 south) sits on the west core edge and the inner column (u_sb2 north, u_sb3 south) east of it across a channel of 12.22 um. Both are mirrored (MY), so their pins face east, and the channel between them holds the outer banks' capture registers. The accumulator sits in front of the inner column. In the east stack the outer column (u_buf1 north, u_buf2 south) sits on the east core edge and the inner column (u_buf0 north, u_fl south) west of it across a channel of 14.27 um, both unmirrored (R0) with pins facing west. The channels are set at 12 and 14 um and widen to these figures when the macros are rounded to the grid (run 2026-12-20_placed). The west stack is 45.7 um wide and the east stack 80.8 um, which leaves about 105 um between them for the lanes, with column issue on their west side.
 
 A north band 12 um high holds the stream port registers, input west of center and output east. A south band holds the sequencer, the ring node and the synchronizers. Each SRAM keeps a 2 um halo, channel mouths get soft blockages, and every channel gets its own tap column.
 
@@ -374,36 +374,40 @@ The supplies are VDD and VSS. The grid has M1 and M2 followpins along the rows, 
 
 Static IR drop must stay within 3% of 0.63 V, which is 18.9 mV, on each rail. Tunny-OCE is one flat level, so the whole limit belongs to it and is not shared out between levels. Each 256x128 is taken at 3 mW and each 256x256 at 5 mW, 30 mW in all or about 48 mA at 0.63 V, drawn through the M5 straps along the two stacks. The logic's power comes from the activity of the sustained workload run of the testbench.
 
-.. TODO-LEAD: the first power analysis gives ... mW for the logic and ... mV of worst static drop on each rail.
+Power and static IR drop have not yet been measured, because they need the first routed run.
 
 10 Sizes and margins
 ====================
 
-Table 12 gives the main sizes and margins. The derivations follow it. Figures that rest on the typical-only SRAM model are marked as estimates.
+Table 12 gives the main sizes and margins, as planned and as measured on 2026-12-20. Runs are named as in the table of runs, and bench runs by their plusargs. Figures that rest on the typical-only SRAM model are marked as estimates.
 
 .. table:: Table 12  Sizes and margins
    :align: left
 
-   ==================  ===============================================  =======================================================================
-   Item                Figure                                           Basis
-   ==================  ===============================================  =======================================================================
-   Cells               about 48,000 at LANES 2, about 60% in the lanes  each lane about 60 GF multipliers, 4 inversions and 1,500 pipeline bits
-   Standard-cell area  about 6,500 um2 with scan                        10,000 scan flops at 0.37 um2 and 38,000 gates at 0.07 um2
-   Core area           about 41,300 um2                                 section 8.1
-   Logic per stage     about 840 ps at SS                               (1,000 - 30 - 60 - 25) / 1.05
-   GF multiply         250 to 300 ps at SS, LVT                         AND plane, 4-level XOR tree, 2-level reduction
-   SRAM read           about 250 ps, estimate                           220 ps with the 10% derate of a typical-only view
-   SRAM hold           1,488 inputs at 50 ps at FF, estimate            2 to 5 hold buffers each, 3,000 to 7,400 cells
-   Stream input path   about 440 ps                                     (1,000 - 450 - 30 - 25 - 30) / 1.05
-   Stream output path  about 455 ps                                     (1,000 - 400 - 30 - 60 - 30) / 1.05
-   Insertion delay     at most 350 ps at SS                             specification
-   Skew                at most 80 ps                                    specification
-   Fanout              at most 32 loads per register                    counted through buffers and inverters
-   SLVT                at most 25% of cells                             the SoC's leakage budget
-   Column latency      11 of at most 16 edges                           section 5
-   ==================  ===============================================  =======================================================================
+   ==================  ===============================================  =======================================================================  ================================================  =============================================
+   Item                Plan                                             Basis of the plan                                                        Measured                                          Run or script
+   ==================  ===============================================  =======================================================================  ================================================  =============================================
+   LANES               2                                                nearest 48,000 cells                                                     2                                                 2026-12-20_synth_lanes
+   Cells               about 48,000 at LANES 2, about 60% in the lanes  each lane about 60 GF multipliers, 4 inversions and 1,500 pipeline bits  50,897 logic cells, 55,082 with buffers and ties  2026-12-20_synth_lanes
+   Standard-cell area  about 6,500 um2 with scan                        10,000 scan flops at 0.37 um2 and 38,000 gates at 0.07 um2               7,471 um2, 8,712 um2 with scan flops              2026-12-20_synth_lanes, 2026-12-20_placed
+   Core area           about 41,300 um2                                 section 8.1                                                              45,513 um2, 231.55 x 196.56 um                    2026-12-20_placed
+   Utilization         53% at the start                                 specification                                                            52.8% after global placement                      2026-12-20_placed
+   Logic per stage     about 840 ps at SS                               (1,000 - 30 - 60 - 25) / 1.05                                            worst setup slack +138.1 ps, TNS 0                2026-12-20_placed
+   GF multiply         250 to 300 ps at SS, LVT                         AND plane, 4-level XOR tree, 2-level reduction                           not measured on its own
+   SRAM read           about 250 ps, estimate                           220 ps with the 10% derate of a typical-only view                        read path slack +564.6 ps, estimate               2026-12-20_placed
+   SRAM hold           1,488 inputs at 50 ps at FF, estimate            2 to 5 hold buffers each, 3,000 to 7,400 cells                           not yet measured
+   Stream input path   about 440 ps                                     (1,000 - 450 - 30 - 25 - 30) / 1.05                                      slack +152.2 ps                                   2026-12-20_placed
+   Stream output path  about 455 ps                                     (1,000 - 400 - 30 - 60 - 30) / 1.05                                      slack +250.6 ps                                   2026-12-20_placed
+   Insertion delay     at most 350 ps at SS                             specification                                                            not yet measured
+   Skew                at most 80 ps                                    specification                                                            not yet measured
+   Fanout              at most 32 loads per register                    counted through buffers and inverters                                    59 on two registers, since fixed in the RTL       scripts/check_fanout.tcl on 2026-12-20_placed
+   SLVT                at most 25% of cells                             the SoC's leakage budget                                                 no SLVT cell                                      2026-12-20_placed
+   Column latency      11 of at most 16 edges                           section 5                                                                11 for 0 to 4 erasures                            test=decode
+   ==================  ===============================================  =======================================================================  ================================================  =============================================
 
-.. TODO-LEAD: the first synthesis and first placement replace the cell count, the cell area and the stage figures above with measured ones.
+The first synthesis settled the lane count (run 2026-12-20_synth_lanes). LANES = 2 gave 55,082 cells, of which 4,185 were buffers and ties, and LANES = 1 gave 45,467 cells, of which 42,057 were logic cells. Sign-off counts the planned size with buffers and ties aside. On that count LANES = 2 lies 2,897 cells above 48,000 and LANES = 1 lies 5,943 below, so LANES stays 2. Each lane adds about 9,600 cells, and LANES = 4 was not synthesized.
+
+The placed figures were taken after repair at SS with ideal clocks, placement parasitics, 5% derate on cells and nets and 10% on the SRAMs. Functional hold at FF, insertion delay, skew and every figure with routed parasitics come from later runs not yet made.
 
 The logic between two registers may take about 840 ps at SS. The 1,000 ps period loses 30 ps of setup uncertainty, about 60 ps of clock-to-output and 25 ps of setup, and the rest is divided by 1.05 for the 5% derate. Skew is not in this figure. The stages inside a lane are local and see little of it. The bank bus from the capture register to the lane input register (E1 to E2) spans the die, and with the full 80 ps of skew against it, about 760 ps remain for the wire and its repeaters. A GF(2^8) multiplier takes 250 to 300 ps with LVT cells, so a lane stage with one level of multiplication and its XOR sum leaves room for the wire and for the fanout of the slot constants.
 
@@ -415,6 +419,98 @@ The stream ports are flop to flop with the inner decoder, and their delays (Tunn
 
 No register drives more than 32 loads, counted through buffers and inverters. Each scale-factor bit feeds 64 partial products and so needs at least two copies. The slot constants, the column select of the lanes and the synchronized core reset also fan out widely. Copies carry the keep attribute in synthesis and are set dont_touch in the flow, so that synthesis cannot merge registers that share a D input. The core reset goes out through the two-level registered tree of Table 11, and the accumulator stall acts through a clock-gate enable.
 
+The two registers that the fanout check found over the limit on the placed design are u_ring_node.snapshot_request and the output of the snapshot acknowledge synchronizer. Both fed the load enable of the 176-bit snapshot register. The RTL now registers that load enable in six kept copies, each of which loads at most 30 bits. The check has not yet been repeated on a design placed from that RTL.
+
 LVT cells are used freely. SLVT is limited to 25% of the cells by the SoC's leakage budget and is used only where timing repair needs it.
 
 Tunny-OCE is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply.
+
+11 Verification
+===============
+
+11.1 Testbench
+--------------
+
+The self-checking testbench tb/tunny_oce_tb.sv checks every output beat, every ring word and every register read against the reference model, with the assertions of the RTL active. Table 13 lists its eleven runs, which are named by their plusargs (test=NAME). All of them passed on 2026-12-20 at LANES 2 under ``signoff run --only lock,design,bench``, in about 30 s in all.
+
+.. table:: Table 13  Testbench runs
+   :align: left
+
+   ============  ==========================================================================================================================================  ======
+   Run           Covers                                                                                                                                      Result
+   ============  ==========================================================================================================================================  ======
+   workload      Ingest of 16 sectors at full rate, Decode, Output, Update, a second Decode and Output, with the stream rates measured at the ports          passed
+   decode        zero to four erasures in one column, more than four flags, unflagged errors, unstored failed sectors, refused indices                       passed
+   update        two iterations with unflagged changes in solved columns, Update sectors that match no slot, recovery through Update                         passed
+   encode        Encode of 16 data sectors with refused data indices, then Decode and Output of the parity                                                   passed
+   backpressure  random TVALID and TREADY gaps on both streams, and the pattern 1, 0, 1, 1                                                                   passed
+   refusals      every refusal, starts while each pass runs and in a Decode drain, dropped commands                                                          passed
+   framing       each framing error in Ingest, Update and Encode, the refusals after it and the realignment                                                  passed
+   abort         abort while idle and in mid-pass of every pass, and the passes after it                                                                     passed
+   core_reset    core reset alone at many points after a start and in mid-Output, reads and commands in reset, a sector at the first edge after the release  passed
+   ring_reset    ring reset alone during Decode and Ingest, with an event or a command pending, ring words at edges 1 to 4 after the release                 passed
+   indices       every index 0 to 254 as a good and as a failed sector                                                                                       passed
+   ============  ==========================================================================================================================================  ======
+
+The runs print the figures of Table 14. The latency figures come from test=decode and the stream figures from test=workload, and every run that decodes checks decode_pass_cycles.
+
+.. table:: Table 14  Testbench figures
+   :align: left
+
+   ======================================  =======  =====================================
+   Figure                                  Value    Requirement
+   ======================================  =======  =====================================
+   lanes                                   2        1, 2 or 4
+   decode_pass_cycles                      2,048    4,096 / LANES
+   decode_latency_e0 to decode_latency_e4  11 each  at most 16, equal for 0 to 4 erasures
+   stream_in_cycles_per_sector             512      at most 512
+   stream_out_cycles_per_sector            512      at most 512
+   ======================================  =======  =====================================
+
+The coverage check of the sign-off command reached 99.85% of the RTL's lines and 99.25% of its branches over the eleven runs, against a bar of 90%. Its mutant check caught 27 of 30 mutants drawn over all modules and 19 of 20 drawn in control logic, against bars of 85% and 70%.
+
+11.2 Surviving mutants
+----------------------
+
+Four mutants survive. Table 15 gives each one and the reason why no test at the ports can see it. They are survivors and are not counted as caught.
+
+.. table:: Table 15  Surviving mutants
+   :align: left
+
+   =========================================================================================  =============  ======================================================================================================================================================================
+   Mutant                                                                                     Drawn over     Why the ports cannot show it
+   =========================================================================================  =============  ======================================================================================================================================================================
+   core-domain copy of the ring reset synchronizer, preset of its first stage stuck inactive  all modules    the core sees the ring reset released one core cycle early, while the ring node still leaves reset four ring cycles after the release, so nothing at the ports changes
+   one capture-enable copy of a syndrome bank wrapper stuck at 1                              all modules    at LANES 2 every bank word is used on the cycle after its capture, so a capture on every cycle is never seen
+   clock-gate enable of the buffer manager stuck at 1                                         all modules    the gate only saves power, because every register of the unit has its own enable
+   one group_load copy in the column issue stuck at 1                                         control logic  at LANES 2 each bank word is read again for each group, so a load on every cycle gives the same data
+   =========================================================================================  =============  ======================================================================================================================================================================
+
+11.3 Known gap
+--------------
+
+An abort of Output that is accepted while the next sector's beat 0 waits in the output skid entry (Tunny-OCE Interface Specification, section 2.4) is not reached by the top-level testbench. Only a unit-level bench that compares oce_buffer_manager with a reference checks it, and coverage leaves the two lines of oce_buffer_manager.sv that handle it unreached.
+
+11.4 Project scripts
+--------------------
+
+Table 16 gives the project's own checks that were run on 2026-12-20.
+
+.. table:: Table 16  Project scripts
+   :align: left
+
+   ===========================  =================================================================================  ============================================================================================
+   Script                       Check                                                                              Result
+   ===========================  =================================================================================  ============================================================================================
+   tests/reset_xcheck/run.sh    four-state reset simulation in Icarus, no control output unknown after each reset  6 passed on the RTL, and 3 of 6 failed on a copy with the s_axis_tready reset removed
+   tests/run_lanes.sh           lane bench for 0 to 4 erasures, and Decode at LANES 1, 2 and 4                     4 passed, lane latency 9 edges at the lane ports, Decode issue 4,096, 2,048 and 1,024 cycles
+   scripts/check_floorplan.tcl  floorplan and scan targets on the placed design                                    passed on run 2026-12-20_placed, and failed on a copy with u_sb0 turned R0
+   scripts/check_fanout.tcl     loads of every register through buffers and inverters                              failed on run 2026-12-20_placed (section 10), repeat pending
+   ===========================  =================================================================================  ============================================================================================
+
+The four-state simulation found m_axis_tlast unknown after reset, and m_axis_tlast is now reset. The Decode issue times at LANES 1, 2 and 4 meet 4,096 / LANES, and the lane latency of 9 edges and the two edges of the bank read give the 11 edges of section 5.
+
+11.5 Not yet run
+----------------
+
+The clock tree figures (insertion delay, skew and functional hold at FF), routing, sign-off timing at SS and FF with extracted parasitics, power and static IR drop, DRC and LVS have not yet run. The fanout check has not yet run on the routed design. The scan shift simulation through every chain passed on the netlist of the first clock tree (run 2026-12-20_scan_stitch) and has not yet run on the current netlist.
