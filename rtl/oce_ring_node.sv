@@ -454,9 +454,9 @@ module oce_ring_node #(
   end
 
   // Status snapshot, sent continuously. The load enable is registered in
-  // kept copies of at most 30 bits each to bound the loads on the handshake
+  // kept copies of at most 13 bits each to bound the loads on the handshake
   // flops, so the request rises one edge after the data is loaded.
-  localparam int SNAPSHOT_GROUP  = 30;
+  localparam int SNAPSHOT_GROUP  = 13;
   localparam int SNAPSHOT_COPIES = (176 + SNAPSHOT_GROUP - 1) / SNAPSHOT_GROUP;
 
   logic [SNAPSHOT_COPIES-1:0] snapshot_load;
