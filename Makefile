@@ -152,3 +152,4 @@ picture: $(PICTURE_ODB)
 
 clean-flow:
 	rm -rf $(BUILD)
+include flow/backend.mk

@@ -67,9 +67,11 @@ if {$scan_enable eq "NULL"} {
     utl::error FLW 10 "no scan_en net"
 }
 
+# Yosys refuses a netlist in which a cell and a wire share a name, so
+# each buffer is named apart from the net it drives.
 proc buffer_net {name master input} {
     global block
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net

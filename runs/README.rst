@@ -17,7 +17,10 @@ Each row is one run of the flow. Timing is setup and hold at the slow and fast c
    2026-12-20_synth_lanes.rst              synthesis       not run    not run    not run   not run     not run     7,471
    2026-12-20_first_placement.rst          7_repair        -3,489.6   -6,979.2   -21.4     25.2        not run     8,488
    2026-12-20_scan_enable_tree.rst         7_repair        -1.0       -1.0       -8.9      19.3        not run     8,535
-   2026-12-20_placed.rst                   7_repair        +60.9      0.0        -8.2      25.7        not run     8,622
+   2026-12-20_placed.rst                   7_repair        +138.1     0.0        -9.1      18.9        not run     8,646
+   2026-12-20_scan_stitch.rst              8_scan_stitch   -4.4       -12.7      -21.4     not run     not run     8,531
+   2026-12-20_shift_hold.rst               9_cts           -8.7       -37.3      -5.8      not run     not run     9,343
+   2026-12-20_clock_tree.rst               11_detail_route -86.0      -1,128.9   -18.0     0           0           9,645
    ======================================  ==============  =========  =========  ========  ==========  ==========  =========
 
 Overflow is the global placer's estimate (GPL-0041); no run has been routed yet. ``runs/placed.png`` shows the placed design of 2026-12-20_placed.rst: SRAMs dark with their halos, flops blue, logic green, buffers orange, taps grey and signal pins red.

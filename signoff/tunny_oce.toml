@@ -64,6 +64,6 @@ reason = "request and acknowledge of the command and status snapshot handshakes,
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.request_code", "u_ring_node.request_count",
-          "u_ring_node.ack_result", "u_ring_node.snapshot_data"]
+from   = ["u_ring_node.request_code*", "u_ring_node.request_count*",
+          "u_ring_node.ack_result*", "u_ring_node.snapshot_data*"]
 reason = "handshake data, held stable from before its request rises until the acknowledge returns"

@@ -1,0 +1,105 @@
+# ======================================================================
+# 12_eco.tcl        Timing ECO on the routed database
+# ======================================================================
+
+source [file join [file dirname [info script]] backend_common.tcl]
+
+open_stage $build_dir/11_detail_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------
+
+proc misses {} {
+    set found [dict create \
+        setup_ps     [sta::worst_slack -max -corner slow] \
+        hold_ps      [sta::worst_slack -min -corner fast] \
+        slew         [sta::max_slew_violation_count] \
+        capacitance  [sta::max_capacitance_violation_count]]
+    utl::info FLW 120 "extracted: $found"
+    return [expr {[dict get $found setup_ps] < 0 || [dict get $found hold_ps] < 0 ||
+                  [dict get $found slew] || [dict get $found capacitance]}]
+}
+
+extract_to $build_dir/11_detail_route.odb $build_dir/12_eco_before.spef
+read_extracted $build_dir/12_eco_before.spef
+
+# ----------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------
+
+# A net's pins, and the master and place of each cell on it
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return [lsort $pins]
+}
+
+if {[misses]} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set signatures [$net getName] [net_signature $net]
+        }
+    }
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+
+    # Unchanged cells are locked, so that only new and resized cells
+    # move in legalization.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # A net whose pins changed, or whose cells were resized or moved,
+    # loses its wires and is routed again. Pin swaps and removed buffers
+    # change a net without touching a cell's master or place.
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+    }
+    utl::info FLW 121 "$changed nets to route again"
+
+    global_route -end_incremental
+    route_details $build_dir/reports/12_route_drc.rpt
+    global_connect
+    check_placement -verbose
+    check_supplies
+    write_db $build_dir/12_eco.odb
+
+    extract_to $build_dir/12_eco.odb $build_dir/12_eco_after.spef
+    read_extracted $build_dir/12_eco_after.spef
+    misses
+} else {
+    utl::info FLW 122 "nothing to repair"
+    write_db $build_dir/12_eco.odb
+}
+
+report_stage 12_eco

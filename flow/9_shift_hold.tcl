@@ -1,0 +1,28 @@
+# ======================================================================
+# 9_shift_hold.tcl        Hold repair in scan shift mode
+# ======================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] backend_settings.tcl]
+
+# In shift mode one tester clock reaches both domains, the resets and
+# scan ports carry input delays, and no crossing has a hold exception.
+# Those hold checks exist in no functional path, so they are repaired
+# in a session of their own after the functional repair.
+open_stage $build_dir/9_cts_func.odb
+set ::clock_tree_built 1
+read_constraints constraints/shift.sdc
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_connect
+
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+report_stage 9_shift_hold
+write_db $build_dir/9_cts.odb

@@ -1,0 +1,123 @@
+# ======================================================================
+# backend.mk        Back-end stages, own checks and sign-off
+# ======================================================================
+
+BACKEND       := flow/backend_settings.tcl
+BACKEND_COMMON := $(BACKEND) flow/backend_common.tcl flow/extract_spef.tcl
+
+.PHONY: scan-stitch cts global-route detail-route eco finish gds \
+        check-clock check-vt check-scan check-layers scan-shift \
+        check-clock-fault check-vt-fault check-scan-fault check-layers-fault scan-shift-fault \
+        backend-checks signoff routed-picture
+
+# ======================================================================
+# Stages
+# ======================================================================
+
+$(eval $(call stage,8_scan_stitch,$(BUILD)/7_repair.odb,$(SDC) $(BACKEND)))
+$(eval $(call stage,9_cts,$(BUILD)/8_scan_stitch.odb,$(SDC) constraints/shift.sdc flow/9_shift_hold.tcl $(BACKEND)))
+$(eval $(call stage,10_global_route,$(BUILD)/9_cts.odb,$(SDC) $(BACKEND)))
+$(eval $(call stage,11_detail_route,$(BUILD)/10_global_route.odb,$(BACKEND_COMMON)))
+$(eval $(call stage,12_eco,$(BUILD)/11_detail_route.odb,$(SDC) $(BACKEND_COMMON)))
+$(eval $(call stage,13_finish,$(BUILD)/12_eco.odb,$(BACKEND_COMMON)))
+
+# 13_finish writes every final view beside its own database
+FINAL := $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.gds
+
+$(FINAL): $(BUILD)/13_finish.odb
+	@test -f $@ || { echo "$@ is missing: run make -B $(BUILD)/13_finish.odb"; exit 1; }
+
+scan-stitch:  $(BUILD)/8_scan_stitch.odb
+cts:          $(BUILD)/9_cts.odb
+global-route: $(BUILD)/10_global_route.odb
+detail-route: $(BUILD)/11_detail_route.odb
+eco:          $(BUILD)/12_eco.odb
+finish:       $(FINAL)
+gds:          $(BUILD)/final.gds
+
+# ======================================================================
+# Own checks
+# ======================================================================
+
+CLOCK_ODB  ?= $(BUILD)/final.odb
+CLOCK_SPEF ?= $(BUILD)/final.spef
+VT_ODB     ?= $(BUILD)/final.odb
+SCAN_ODB   ?= $(BUILD)/final.odb
+LAYERS_ODB ?= $(BUILD)/final.odb
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_CHAINS  ?= $(BUILD)/scan_chains.txt
+
+check-clock: $(CLOCK_ODB) $(CLOCK_SPEF)
+	ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/check_clock.tcl
+
+check-vt: $(VT_ODB)
+	ODB=$(VT_ODB) $(OPENROAD) scripts/check_vt.tcl
+
+check-scan: $(SCAN_ODB)
+	ODB=$(SCAN_ODB) $(OPENROAD) scripts/check_scan.tcl
+
+check-layers: $(LAYERS_ODB)
+	ODB=$(LAYERS_ODB) $(OPENROAD) scripts/check_layers.tcl
+
+scan-shift: $(SCAN_NETLIST)
+	tests/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) build/scan_shift
+
+# ----------------------------------------------------------------------
+# Each check on a damaged copy
+# ----------------------------------------------------------------------
+
+# check_clock: four delay cells ahead of one register's clock pin.
+# check_vt: a third of the cells turned SLVT. check_scan: the first
+# lockup latch taken out of its chain. check_layers: a signal wire on
+# M8. The scan shift simulation: one flop's SI tied to its own QN.
+FAULT_ODB ?= $(BUILD)/final.odb
+
+check-clock-fault check-vt-fault check-scan-fault check-layers-fault: $(FAULT_ODB)
+	@mkdir -p $(FAULT)
+	FAULT_KIND=$(@:check-%-fault=%) ODB=$(FAULT_ODB) OUT=$(FAULT)/$(@:check-%-fault=%).odb \
+	    $(OPENROAD) scripts/damage_copy.tcl > $(FAULT)/$(@:check-%-fault=%)_copy.log
+	! ODB=$(FAULT)/$(@:check-%-fault=%).odb $(OPENROAD) scripts/check_$(@:check-%-fault=%).tcl 2>&1 \
+	    | tee $(FAULT)/check_$(@:check-%-fault=%).log
+	grep -q '^FAIL' $(FAULT)/check_$(@:check-%-fault=%).log
+
+scan-shift-fault: $(SCAN_NETLIST)
+	@mkdir -p $(FAULT)
+	python3 tests/scan_shift/break_chain.py $(SCAN_NETLIST) $(FAULT)/broken_chain.v
+	! tests/scan_shift/run.sh $(FAULT)/broken_chain.v $(SCAN_CHAINS) build/scan_shift_fault 2>&1 \
+	    | tee $(FAULT)/scan_shift.log
+	grep -q '^FAIL' $(FAULT)/scan_shift.log
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# Every stage from the sources to GDS, the sign-off command and every
+# own check. A failure is listed and the rest still run.
+SIGNOFF_CHECKS := check-floorplan check-fanout check-clock check-vt check-scan check-layers scan-shift
+
+backend-checks: $(FINAL)
+	@failed=0; summary=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check FANOUT_ODB=$(BUILD)/final.odb > $(BUILD)/logs/$$check.log 2>&1; then \
+	        summary="$$summary\nPASS $$check"; \
+	    else \
+	        summary="$$summary\nFAIL $$check (see $(BUILD)/logs/$$check.log)"; failed=1; \
+	    fi; \
+	done; \
+	echo -e "$$summary"; exit $$failed
+
+signoff: $(FINAL)
+	@mkdir -p $(BUILD)/logs
+	@signoff run signoff/tunny_oce.toml --out build/signoff/full 2>&1 | tee $(BUILD)/logs/signoff.log; \
+	verdict=$$(tail -n 1 $(BUILD)/logs/signoff.log); \
+	checks=0; $(MAKE) --no-print-directory backend-checks || checks=1; \
+	echo "signoff command: $$verdict"; \
+	[ $$checks -eq 0 ] && echo "own checks: all passed" || echo "own checks: some failed"; \
+	case "$$verdict" in "SIGNOFF PASS"*) exit $$checks ;; *) exit 1 ;; esac
+
+# ======================================================================
+# Picture
+# ======================================================================
+
+routed-picture: $(BUILD)/final.odb
+	openroad -no_init -exit -python scripts/routed_picture.py $(BUILD)/final.odb runs/routed.png

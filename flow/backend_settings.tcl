@@ -1,0 +1,50 @@
+# ======================================================================
+# backend_settings.tcl        Scan, clock tree and routing settings
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains          8
+set scan_lockup_master   DLLx1_ASAP7_75t_L
+set scan_port_buffer     BUFx2_ASAP7_75t_L
+set sync_first_stage     {*_sync.first_stage*}
+set scan_chain_file      scan_chains.txt
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set cts_buffers          {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_wire_layer       M5
+set cts_cluster_size     20
+set sram_clock_pin       clk
+set max_insertion_ps     350
+set max_skew_ps          80
+set port_window_ps       30
+set stream_ports         {s_axis_* m_axis_*}
+set hold_margin          0.0
+set hold_buffer          BUFx2_ASAP7_75t_L
+set max_slvt_pct         25
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route_adjustment     0.25
+set slew_margin          20
+set antenna_iterations   3
+set detail_route_iterations 64
+
+# ----------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------
+
+set fill_cells           {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+set rcx_rules            $platform_dir/rcx_patterns.rules
+
+# Ohms per cut, the platform's setRC.tcl values; the extraction rules
+# carry none.
+set via_resistance       {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
