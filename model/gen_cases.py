@@ -54,6 +54,7 @@ OP_IRQ = 0x1B
 OP_CAPABILITY = 0x1C
 OP_COMMAND_RESULT = 0x1D
 OP_COMMAND_PAIR = 0x1E
+OP_OUTPUT_HELD = 0x1F
 OP_HEADER = 0xA5
 OP_WATCHDOG = 0xA6
 
@@ -521,6 +522,9 @@ class Case:
 
     def output(self, hold=None):
         self.step('output')
+
+        # At a multiple of 512 the next beat 0 is already presented, so that sector has started and the model's count is short
+        assert hold is None or hold % BEATS, 'hold the output inside a sector'
         result = self.model.output(abort_after_beats=hold)
         if result.result != 'accepted':
             self.command(model.PASS_OUTPUT, result.result)
@@ -530,10 +534,16 @@ class Case:
         self.expect(result)
         self.command(model.PASS_OUTPUT, result.result)
         if hold is not None:
+            index = result.sectors[hold // BEATS][0]
+            beat = hold % BEATS
             self.emit(OP_WAIT_OUTPUT, 1, 'wait for the output hold')
+            self.emit(OP_OUTPUT_HELD, (beat << 16) | index, 'held beat %d of index %d' % (beat, index))
             self.command(model.PASS_ABORT, 'accepted')
             self.emit(OP_OUTPUT_RELEASE, 0, 'release output')
         self.emit(OP_WAIT_OUTPUT, 0, 'wait for expected output')
+        if result.end == 'aborted':
+            self.emit(OP_QUIET, 600, 'no beat after the aborted pass')
+            self.cycles += 600
         self.wait_pass(result.end)
         self.check_status()
         for index, _, _ in result.sectors:
@@ -1139,6 +1149,12 @@ def run_abort(case):
     case.decode()
     case.output(hold=700)
     case.step('output after an aborted Output')
+    case.output()
+
+    # TLAST of the first slot held while the abort's handshake crosses the ring
+    case.step('abort mid-Output with the next beat 0 in the skid entry')
+    case.output(hold=BEATS - 1)
+    case.step('output after the dropped beat 0')
     case.output()
 
     case.step('abort mid-Update')

@@ -40,6 +40,7 @@ module tunny_oce_tb;
   localparam logic [7:0] OP_CAPABILITY     = 8'h1C;
   localparam logic [7:0] OP_COMMAND_RESULT = 8'h1D;
   localparam logic [7:0] OP_COMMAND_PAIR   = 8'h1E;
+  localparam logic [7:0] OP_OUTPUT_HELD    = 8'h1F;
   localparam logic [7:0] OP_HEADER         = 8'hA5;
   localparam logic [7:0] OP_WATCHDOG       = 8'hA6;
 
@@ -562,6 +563,24 @@ module tunny_oce_tb;
     end
     m_axis_tready <= allow;
   end
+
+  // Sampled between edges, since the hold keeps the beat until release
+  task automatic check_held_beat(input logic [7:0] index, input int beat);
+    int waited;
+    waited = 0;
+    @(negedge clk);
+    while (!m_axis_tvalid && waited < 64) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!m_axis_tvalid || m_axis_tready) begin
+      fail($sformatf("no output beat waits at the hold (tvalid %0b tready %0b)", m_axis_tvalid, m_axis_tready));
+    end else if (m_axis_tuser[15:8] != index || m_axis_tuser[17] != (beat == 0)
+                 || m_axis_tlast != (beat == BEATS - 1)) begin
+      fail($sformatf("held output beat has tuser 0x%06h tlast %0b, beat %0d of index %0d expected",
+                     m_axis_tuser, m_axis_tlast, beat, index));
+    end
+  endtask
 
   // ====================================================================
   // Ring words
@@ -1313,6 +1332,7 @@ module tunny_oce_tb;
           output_held = 1'b0;
           output_hold = 1'b1;
         end
+        OP_OUTPUT_HELD: check_held_beat(word[7:0], int'(word[24:16]));
         OP_OUTPUT_RELEASE: begin
           output_hold = 1'b0;
           output_held = 1'b0;
