@@ -20,7 +20,8 @@ Each row is one run of the flow. Timing is setup and hold at the slow and fast c
    2026-12-20_placed.rst                   7_repair        +138.1     0.0        -9.1      18.9        not run     8,646
    2026-12-20_scan_stitch.rst              8_scan_stitch   -4.4       -12.7      -21.4     not run     not run     8,531
    2026-12-20_shift_hold.rst               9_cts           -8.7       -37.3      -5.8      not run     not run     9,343
-   2026-12-20_clock_tree.rst               11_detail_route -86.0      -1,128.9   -18.0     0           0           9,645
+   2026-12-20_clock_tree.rst               detail-route    -86.0      -1,128.9   -18.0     0           0           9,645
+   2026-12-20_frozen_route.rst             detail-route    +73.3      0.0        -28.9     0           0           9,450
    ======================================  ==============  =========  =========  ========  ==========  ==========  =========
 
-Overflow is the global placer's estimate (GPL-0041); no run has been routed yet. ``runs/placed.png`` shows the placed design of 2026-12-20_placed.rst: SRAMs dark with their halos, flops blue, logic green, buffers orange, taps grey and signal pins red.
+Overflow is the global placer's estimate (GPL-0041) up to placement and the global router's after it. ``runs/placed.png`` shows the placed design of 2026-12-20_placed.rst: SRAMs dark with their halos, flops blue, logic green, buffers orange, taps grey and signal pins red.
