@@ -73,7 +73,7 @@ The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their 
      - Each scale-factor bit feeds 64 partial products. Its copies share a D input and are merged by synthesis, so the placed netlist is back at 64 loads. The reset, the accumulator stall and the lane select also exceed 32.
      - high
      - Copies are kept (keep attribute, dont_touch), the reset goes out through a registered tree, the stall acts through the clock-gate enable, and loads are counted through buffers and inverters.
-     - scripts/check_fanout.tcl, which found two registers at 59 loads on the placed design of run 2026-12-20_placed (fixed in the RTL, repeat pending), and on the routed design (not yet run)
+     - scripts/check_fanout.tcl, which found two registers at 59 loads on the placed design of run 2026-12-20_placed, fixed in the RTL (32 at most on the placed design of run 2026-12-20_frozen_route, passed); on that run's routed design 102 registers drive 33 loads, 32 functional loads and the next flop's scan input (failed, open)
    * - R11
      - A pass counter from the first to the last bank read gives 2,048 by construction and hides set-up cycles.
      - medium
@@ -83,7 +83,7 @@ The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their 
      - Taking the SRAM clock pins about 55 ps early to meet their 50 ps hold leaves 25 ps for the register tree, and the skew lands at 77 to 86 ps against 80 ps.
      - medium
      - No clock offset. Two to five hold buffers per SRAM input, 3,000 to 7,400 cells, are in the budget.
-     - hold at FF and skew after clock tree synthesis (not yet run)
+     - hold at FF and skew by scripts/check_clock.tcl on the detailed-routed design of run 2026-12-20_frozen_route: skew 150.9 ps at the east SRAM clock pins (failed, open), hold -28.9 ps before the ECO stage (open)
    * - R13
      - A sector with TLAST at beat 299, a missing TLAST or a header change at beat 256, a start during Ingest, a ring word in the first cycles after ring reset, and a chain hop between clock domains in shift with the clocks out of phase have no stated outcome.
      - medium
