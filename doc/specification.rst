@@ -467,7 +467,7 @@ The runs print the figures of Table 14. The latency figures come from test=decod
    stream_out_cycles_per_sector            512      at most 512
    ======================================  =======  =====================================
 
-The coverage check of the sign-off command reached 99.85% of the RTL's lines and 99.25% of its branches over the eleven runs, against a bar of 90%. Its mutant check caught 27 of 30 mutants drawn over all modules and 19 of 20 drawn in control logic, against bars of 85% and 70%.
+The coverage check of the sign-off command reached 100% of the RTL's lines and 99.50% of its branches over the eleven runs, against a bar of 90%. The two branches left are in oce_column_issue.sv. Its mutant check caught 27 of 30 mutants drawn over all modules and 19 of 20 drawn in control logic, against bars of 85% and 70%.
 
 11.2 Surviving mutants
 ----------------------
@@ -489,7 +489,7 @@ Four mutants survive. Table 15 gives each one and the reason why no test at the 
 11.3 Known gap
 --------------
 
-An abort of Output that is accepted while the next sector's beat 0 waits in the output skid entry (Tunny-OCE Interface Specification, section 2.4) is not reached by the top-level testbench. Only a unit-level bench that compares oce_buffer_manager with a reference checks it, and coverage leaves the two lines of oce_buffer_manager.sv that handle it unreached.
+An abort of Output that is accepted while the next sector's beat 0 waits in the output skid entry (Tunny-OCE Interface Specification, section 2.4) is reached by the abort run, which holds m_axis_tready low on the first sector's TLAST beat until the abort is accepted. The ports cannot show whether beat 0 had reached the skid entry, so coverage is what shows that the path is taken. The reference model counts one sector too few for an abort that lands exactly on a sector boundary, so the case generator refuses to produce that case.
 
 11.4 Project scripts
 --------------------
