@@ -24,11 +24,8 @@ proc misses {} {
                   [dict get $found slew] || [dict get $found capacitance]}]
 }
 
-extract_to $build_dir/11_detail_route.odb $build_dir/12_eco_before.spef
-read_extracted $build_dir/12_eco_before.spef
-
 # ----------------------------------------------------------------------
-# Repair round
+# Repair rounds
 # ----------------------------------------------------------------------
 
 # A net's pins, and the master and place of each cell on it
@@ -41,7 +38,15 @@ proc net_signature {net} {
     return [lsort $pins]
 }
 
-if {[misses]} {
+extract_to $build_dir/11_detail_route.odb $build_dir/12_eco_0.spef
+read_extracted $build_dir/12_eco_0.spef
+
+# The repair sees wire-load estimates on the nets it adds, which came out
+# optimistic against extraction, so each round repairs with margins and
+# is judged again on a fresh extraction.
+set round 0
+while {[misses] && $round < $eco_rounds} {
+    incr round
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
@@ -54,9 +59,9 @@ if {[misses]} {
     }
 
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
 
     # Unchanged cells are locked, so that only new and resized cells
     # move in legalization.
@@ -85,19 +90,19 @@ if {[misses]} {
         odb::dbWire_destroy [$net getWire]
         incr changed
     }
-    utl::info FLW 121 "$changed nets to route again"
+    utl::info FLW 121 "round $round: $changed nets to route again"
 
     global_route -end_incremental
-    route_details $build_dir/reports/12_route_drc.rpt
+    route_details $build_dir/reports/12_route_drc_$round.rpt
     global_connect
     check_placement -verbose
     check_supplies
     write_db $build_dir/12_eco.odb
 
-    extract_to $build_dir/12_eco.odb $build_dir/12_eco_after.spef
-    read_extracted $build_dir/12_eco_after.spef
-    misses
-} else {
+    extract_to $build_dir/12_eco.odb $build_dir/12_eco_$round.spef
+    read_extracted $build_dir/12_eco_$round.spef
+}
+if {!$round} {
     utl::info FLW 122 "nothing to repair"
     write_db $build_dir/12_eco.odb
 }

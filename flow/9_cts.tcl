@@ -51,19 +51,14 @@ clock_tree_synthesis \
 # branch west of u_buf0 fed 16 leaves in the east channel over 120 um of
 # wire. Each branch buffer, deepest first, is moved to the middle of its
 # loads, and out of any SRAM halo there by the shortest step.
-proc load_centre {inst} {
+proc load_centre {iterms} {
     set xs {}
     set ys {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} {
-                lassign [$load getAvgXY] found x y
-                if {$found} {
-                    lappend xs $x
-                    lappend ys $y
-                }
-            }
+    foreach load $iterms {
+        lassign [$load getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
         }
     }
     if {![llength $xs]} {
@@ -72,44 +67,139 @@ proc load_centre {inst} {
     return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-proc clear_of_srams {x y} {
-    global block sram_masters macro_halo dbu
-    set halo [expr {round(($macro_halo + 1.0) * $dbu)}]
+proc loads_of {inst} {
+    set loads {}
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
+}
+
+proc sram_boxes {} {
+    global block sram_masters
+    set boxes {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $sram_masters} continue
-        set box [$inst getBBox]
-        set left   [expr {[$box xMin] - $halo}]
-        set right  [expr {[$box xMax] + $halo}]
-        set bottom [expr {[$box yMin] - $halo}]
-        set top    [expr {[$box yMax] + $halo}]
+        if {[[$inst getMaster] getName] in $sram_masters} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc clear_of_srams {x y} {
+    global macro_halo dbu
+    set halo [expr {round(($macro_halo + 1.0) * $dbu)}]
+    foreach box [sram_boxes] {
+        lassign $box left bottom right top
+        set left   [expr {$left - $halo}]
+        set right  [expr {$right + $halo}]
+        set bottom [expr {$bottom - $halo}]
+        set top    [expr {$top + $halo}]
         if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
         set steps [list [expr {$x - $left}] [list $left $y] [expr {$right - $x}] [list $right $y] \
                         [expr {$y - $bottom}] [list $x $bottom] [expr {$top - $y}] [list $x $top]]
-        set nearest [lindex [lsort -integer -stride 2 -index 0 $steps] 1]
-        lassign $nearest x y
+        lassign [lindex [lsort -integer -stride 2 -index 0 $steps] 1] x y
     }
     return [list $x $y]
 }
 
+proc centre_branches {} {
+    global block dbu
+    set branches {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_(\d+)_} [$inst getName] -> level]} {
+            lappend branches [list $level $inst]
+        }
+    }
+    set moved 0
+    foreach entry [lsort -integer -decreasing -index 0 $branches] {
+        set inst [lindex $entry 1]
+        set centre [load_centre [loads_of $inst]]
+        if {![llength $centre]} continue
+        lassign [clear_of_srams {*}$centre] x y
+        lassign [$inst getLocation] old_x old_y
+        if {abs($x - $old_x) + abs($y - $old_y) > 20 * $dbu} {
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+            incr moved
+        }
+    }
+    return $moved
+}
+
+utl::info FLW 93 "[centre_branches] tree buffers moved to the middle of their loads"
+
+# A load that both L-shaped routes from its branch buffer would reach
+# only across an SRAM is on the far side. The router took such wires
+# around the macro: after routing, the east channel's branch had 195 um
+# of wire and 166 ps of slew at its far loads, and those registers came
+# 100 ps late. The far loads of a branch get a copy of its buffer in the
+# middle of them, fed from the same net, so only one wire crosses.
+proc crosses {x0 y0 x1 y1 boxes} {
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$y0 == $y1 && $y0 > $bottom && $y0 < $top &&
+            min($x0, $x1) < $right && max($x0, $x1) > $left} {
+            return 1
+        }
+        if {$x0 == $x1 && $x0 > $left && $x0 < $right &&
+            min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc far_side {from to boxes} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set across_first [expr {[crosses $x0 $y0 $x1 $y0 $boxes] || [crosses $x1 $y0 $x1 $y1 $boxes]}]
+    set up_first     [expr {[crosses $x0 $y0 $x0 $y1 $boxes] || [crosses $x0 $y1 $x1 $y1 $boxes]}]
+    return [expr {$across_first && $up_first}]
+}
+
+set boxes [sram_boxes]
 set branches {}
 foreach inst [$block getInsts] {
     if {[regexp {^clkbuf_(\d+)_} [$inst getName] -> level]} {
         lappend branches [list $level $inst]
     }
 }
-set moved 0
-foreach entry [lsort -integer -decreasing -index 0 $branches] {
+set copies 0
+foreach entry [lsort -integer -increasing -index 0 $branches] {
     set inst [lindex $entry 1]
-    set centre [load_centre $inst]
-    if {![llength $centre]} continue
-    lassign [clear_of_srams {*}$centre] x y
-    lassign [$inst getLocation] old_x old_y
-    if {abs($x - $old_x) + abs($y - $old_y) > 20 * $dbu} {
-        $inst setLocation [expr {round($x)}] [expr {round($y)}]
-        incr moved
+    set loads [loads_of $inst]
+    lassign [[$inst findITerm Y] getAvgXY] found x y
+    set far {}
+    foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        if {$found && [far_side [list $x $y] [list $load_x $load_y] $boxes]} {
+            lappend far $load
+        }
     }
+    if {![llength $far] || [llength $far] == [llength $loads]} continue
+
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_far]
+    lassign [clear_of_srams {*}[load_centre $far]] copy_x copy_y
+    $copy setLocation [expr {round($copy_x)}] [expr {round($copy_y)}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set net [odb::dbNet_create $block [[[$inst findITerm Y] getNet] getName]_far]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    foreach load $far {
+        $load disconnect
+        $load connect $net
+    }
+    incr copies
 }
-utl::info FLW 93 "$moved tree buffers moved to the middle of their loads"
+utl::info FLW 94 "$copies branch buffers copied to the far side of an SRAM"
+utl::info FLW 95 "[centre_branches] tree buffers moved again"
 
 # ----------------------------------------------------------------------
 # SRAM clock taps

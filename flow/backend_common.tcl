@@ -30,9 +30,9 @@ proc read_extracted {spef} {
 
 # The layers are the block's, from set_routing_layers in open_stage
 proc route_details {report} {
-    global detail_route_iterations
+    global route_iterations
     detailed_route \
-        -droute_end_iter $detail_route_iterations \
+        -droute_end_iter $route_iterations \
         -output_drc $report \
         -verbose 1
 }

@@ -1,5 +1,5 @@
 # ======================================================================
-# backend_settings.tcl        Scan, clock tree and routing settings
+# backend_settings.tcl        Back-end settings by stage
 # ======================================================================
 
 # ----------------------------------------------------------------------
@@ -21,12 +21,13 @@ set cts_root_buffer      BUFx16f_ASAP7_75t_L
 set cts_wire_layer       M5
 set cts_cluster_size     20
 set sram_clock_pin       clk
+set hold_margin          5
+
+# Limits that scripts/check_clock.tcl and check_vt.tcl hold the design to
 set max_insertion_ps     350
 set max_skew_ps          80
 set port_window_ps       30
 set stream_ports         {s_axis_* m_axis_*}
-set hold_margin          0.0
-set hold_buffer          BUFx2_ASAP7_75t_L
 set max_slvt_pct         25
 
 # ----------------------------------------------------------------------
@@ -35,8 +36,15 @@ set max_slvt_pct         25
 
 set route_adjustment     0.25
 set slew_margin          20
+set route_iterations     64
 set antenna_iterations   3
-set detail_route_iterations 64
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+set eco_rounds           2
+set eco_hold_margin      10
 
 # ----------------------------------------------------------------------
 # Finish

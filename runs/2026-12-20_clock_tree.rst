@@ -61,3 +61,56 @@ The tree builder had put the branch point on the macro, and legalization moved i
    ==================================  ==============  =========  ===============  ================
 
 Extraction on the first run put the mean register arrival 25 ps below the placement estimate (264 against 290 ps), so the estimate is the pessimistic side for the registers away from the channels.
+
+3. Wires across the SRAMs after routing
+---------------------------------------
+
+Moving the branch buffers was not enough once routed. In the first routed run of the second placement the extracted tree gave:
+
+.. code-block:: text
+
+   FAIL insertion: 410.4 ps at u_buf1.u_macro/clk, limit 350
+   FAIL skew: 150.9 ps from g_lane[0].u_lane.solved[7]$_DFF_P_/CLK to u_buf1.u_macro/clk, limit 80
+   clkbuf_2_3_0_clk_regs/Y  4 loads 46.77 fF   clkbuf_4_15_0_clk_regs/A  slew 165.93  wire delay 49.06
+
+clkbuf_2_3_0_clk_regs stood on the west edge of u_buf0 with two of its four loads in the east channel. The router took that net around the macro, with 142 um of M5 for a spread of 46 um by 40 um. The stage now gives every branch buffer whose loads lie partly across an SRAM a copy on the far side, placed in the middle of those loads and fed from the same net; a load is across when both L-shaped routes to it cross an SRAM. Table 3 compares the two trees after a global route of the tree database alone, the quickest view that showed the fault.
+
+.. table:: Table 3  Late arrival at SS on global-route parasitics
+   :align: left
+
+   ====================  ==================  ==================
+   Sinks                 Branches moved      Far-side copies
+   ====================  ==================  ==================
+   clk registers, p90    393 ps              336 ps
+   clk registers, max    425 ps              357 ps
+   Gated registers, max  373 ps              373 ps
+   SRAM clock pins       322 to 430 ps       321 to 362 ps
+   ====================  ==================  ==================
+
+Fifteen branch buffers were copied. Global-route parasitics read 20 to 40 ps later than extraction on this design.
+
+4. Order of the copies
+----------------------
+
+The full run with the copies made top-down (make finish, second placement) was extracted after detailed route:
+
+.. code-block:: text
+
+   PASS insertion 346.8 ps latest, 238.1 ps earliest, 373.7 ps latest with the late derate
+   FAIL skew: 108.7 ps from g_lane[0].u_lane.solved[7]$_DFF_P_/CLK to u_column_issue.flag_write_data[94]$_DFFE_PP_/CLK, limit 80
+   FAIL port_registers: u_buffer_manager.m_axis_tdata[32]$_DFFE_PP_/CLK +30.2 ps from the slow mean
+
+The late end was again a crossing. clkbuf_2_2_0_clk_regs_far, made for the loads east of u_fl, later received two level-4 copies west of u_fl, because the level-4 branches were split after it: its net had 192 um of wire and 130 ps of slew at clkbuf_4_11_0_clk_regs. Splitting the deepest branches first avoids that, but Table 4 shows it did worse on the tree alone. With the root buffers split too, the gated trees' ICGx1 outputs drove two trunks each. Without them, copies in the 12 um bank channel still lengthened the accumulator tree.
+
+.. table:: Table 4  Order of the copies, late arrival at SS on global-route parasitics of the tree alone
+   :align: left
+
+   ============================  ===========  ============  ============  ==============
+   Order                         Copies       clk regs max  Gated max     SRAM pins
+   ============================  ===========  ============  ============  ==============
+   Top-down (kept)               15           357 ps        373 ps        321 to 362 ps
+   Deepest first, with roots     25           357 ps        443 ps        332 to 359 ps
+   Deepest first, without roots  22           383 ps        395 ps        335 to 386 ps
+   ============================  ===========  ============  ============  ==============
+
+The top-down order was kept. The skew target is missed by about 29 ps on extraction, at both ends: the copy above and a few early sinks near the lane clock gates (238 to 250 ps against a median near 270). Not tried: a trunk of the project's own around the inner SRAM columns, and SLVT tree buffers, which need the SLVT libraries in the flow settings.

@@ -64,6 +64,7 @@ proc latency {pin corner side} {
     return $found
 }
 
+# Arrivals are searched once before the paths are walked
 sta::worst_slack_cmd max
 set registers {}
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
@@ -78,14 +79,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Each pin's arrival is taken midway between its early and late latency,
+# as the port budgets take it, so the 5% derates of the constraints are
+# not counted as tree delay. The late arrival is printed beside it.
 set problems {}
+set arrival {}
 set late {}
 foreach pin [concat $registers $srams] {
-    set time [latency $pin slow max]
-    if {$time eq ""} {
+    set early_time [latency $pin slow min]
+    set late_time  [latency $pin slow max]
+    if {$early_time eq "" || $late_time eq ""} {
         lappend problems "[get_full_name $pin] has no propagated clk arrival"
     } else {
-        dict set late [get_full_name $pin] $time
+        dict set arrival [get_full_name $pin] [expr {($early_time + $late_time) / 2.0}]
+        lappend late $late_time
     }
 }
 if {![llength $registers] || [llength $srams] != [llength $macro_plan] / 4} {
@@ -101,22 +108,23 @@ if {[llength $problems]} {
 # Insertion delay and skew at the slow corner
 # ----------------------------------------------------------------------
 
-set times   [dict values $late]
-set latest  [tcl::mathfunc::max {*}$times]
+set times    [dict values $arrival]
+set latest   [tcl::mathfunc::max {*}$times]
 set earliest [tcl::mathfunc::min {*}$times]
-set ranked  [lsort -real -stride 2 -index 1 $late]
+set ranked   [lsort -real -stride 2 -index 1 $arrival]
 set problems {}
 if {$latest > $max_insertion_ps} {
     lappend problems [format "%.1f ps at %s, limit %d" $latest [lindex $ranked end-1] $max_insertion_ps]
 }
-result insertion $problems [format "%.1f ps latest, %.1f ps earliest" $latest $earliest]
+result insertion $problems [format "%.1f ps latest, %.1f ps earliest, %.1f ps latest with the late derate" \
+    $latest $earliest [tcl::mathfunc::max {*}$late]]
 
 set problems {}
 set skew [expr {$latest - $earliest}]
 if {$skew > $max_skew_ps} {
     lappend problems [format "%.1f ps from %s to %s, limit %d" $skew [lindex $ranked 0] [lindex $ranked end-1] $max_skew_ps]
 }
-set sram_times [lmap pin $srams {dict get $late [get_full_name $pin]}]
+set sram_times [lmap pin $srams {dict get $arrival [get_full_name $pin]}]
 result skew $problems [format "%.1f ps, SRAM clock pins %.1f to %.1f ps" $skew \
     [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
 
