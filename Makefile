@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
-BUILD     := build/flow
+BUILD     ?= build/flow
 OPENROAD  := openroad -exit -no_init -threads $(THREADS)
 
 export FLOW_HOME

@@ -8,6 +8,9 @@ open_stage $build_dir/4_power.odb
 read_constraints constraints/func.sdc
 check_constrained
 
+# Port buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 global_placement -density $place_density -timing_driven -routability_driven
 
 # The timing-driven placer keeps the buffers that its repair inserted

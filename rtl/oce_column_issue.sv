@@ -168,15 +168,22 @@ module oce_column_issue #(
   logic [KEPT_FLAGS*LANES-1:0] kept_flags;
 
   for (genvar l = 0; l < LANES; l++) begin : g_input
-    // One-hot group select in three kept copies: syndromes, slots 0..2
-    // with the flags, and slots 3..5. Each copy bit gates at most 32 bits.
-    logic [ADDRESS_GROUPS-1:0] select_syndromes;
+    // One-hot group select in four kept copies: S0 and S1 with the
+    // flags, S2 and S3, slots 0..2 and slots 3..5. Each copy bit gates at
+    // most 24 bits, so the scan input still fits under 32 loads.
+    logic [ADDRESS_GROUPS-1:0] select_first;
+    logic [ADDRESS_GROUPS-1:0] select_second;
     logic [ADDRESS_GROUPS-1:0] select_low;
     logic [ADDRESS_GROUPS-1:0] select_high;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      select_syndromes <= capture_select;
+      select_first <= capture_select;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select_second <= capture_select;
     end
 
     (* keep *)
@@ -196,8 +203,9 @@ module oce_column_issue #(
     for (genvar k = 0; k < ADDRESS_GROUPS; k++) begin : g_group
       localparam int COLUMN = k * LANES + l;
 
-      assign syndrome_terms[32*k +: 32] = {32{select_syndromes[k]}} & bank_read_data[32*COLUMN +: 32];
-      assign flag_terms[8*k +: 8]       = {8{select_low[k]}} & flag_read_data[8*COLUMN +: 8];
+      assign syndrome_terms[32*k +: 16]    = {16{select_first[k]}} & bank_read_data[32*COLUMN +: 16];
+      assign syndrome_terms[32*k+16 +: 16] = {16{select_second[k]}} & bank_read_data[32*COLUMN+16 +: 16];
+      assign flag_terms[8*k +: 8]          = {8{select_first[k]}} & flag_read_data[8*COLUMN +: 8];
 
       for (genvar s = 0; s < 6; s++) begin : g_slot
         if (s < 3) begin : g_low
@@ -370,14 +378,13 @@ module oce_column_issue #(
   for (genvar p = 0; p < 16; p++) begin : g_write_data
     if (p < LANES) begin : g_entry
       // The entry reloads every cycle, so after a blocked cycle it holds
-      // the word as it was. The retry select is kept in four copies, each
-      // steering 16 bits: flags with slot 0, slots 1 and 2, slots 3 and
-      // 4, and slot 5.
-      logic [3:0]  retry;
+      // the word as it was. The retry select is kept in seven copies, one
+      // for the flags and one for each slot, each steering 8 bits.
+      logic [6:0]  retry;
       logic [7:0]  flag_hold;
       logic [47:0] buffer_hold;
 
-      for (genvar i = 0; i < 4; i++) begin : g_retry
+      for (genvar i = 0; i < 7; i++) begin : g_retry
         (* keep *)
         always_ff @(posedge clk) begin
           retry[i] <= reset_count_n && flag_buffer_pending && flag_buffer_read_enable;
@@ -394,7 +401,7 @@ module oce_column_issue #(
       assign flag_write_data[8*p +: 8] = retry[0] ? flag_hold : flag_word[8*p +: 8];
 
       for (genvar s = 0; s < 6; s++) begin : g_slot
-        assign buffer_write_data[128*s+8*p +: 8] = retry[(s+1)/2] ? buffer_hold[8*s +: 8] : buffer_word[128*s+8*p +: 8];
+        assign buffer_write_data[128*s+8*p +: 8] = retry[s+1] ? buffer_hold[8*s +: 8] : buffer_word[128*s+8*p +: 8];
       end
     end else begin : g_word
       assign flag_write_data[8*p +: 8] = flag_word[8*p +: 8];
