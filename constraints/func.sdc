@@ -23,7 +23,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Drive, load and derates
 # ----------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The integration timing views are written without the driving cell,
+# which would otherwise be counted into every input arc of the model.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay -net_delay

@@ -8,7 +8,7 @@ BACKEND_COMMON := $(BACKEND) flow/backend_common.tcl flow/extract_spef.tcl
 .PHONY: scan-stitch cts global-route detail-route eco finish gds \
         check-clock check-vt check-scan check-layers scan-shift \
         check-clock-fault check-vt-fault check-scan-fault check-layers-fault scan-shift-fault \
-        backend-checks signoff routed-picture
+        backend-checks signoff views routed-picture
 
 # ======================================================================
 # Stages
@@ -114,6 +114,19 @@ signoff: $(FINAL)
 	echo "signoff command: $$verdict"; \
 	[ $$checks -eq 0 ] && echo "own checks: all passed" || echo "own checks: some failed"; \
 	case "$$verdict" in "SIGNOFF PASS"*) exit $$checks ;; *) exit 1 ;; esac
+
+# ======================================================================
+# Views for integration
+# ======================================================================
+
+# LEF, Liberty at SS and FF and the constraints as read, each corner in
+# a session of its own. GDS, netlist and SPEF are the final views above.
+views: $(FINAL) flow/14_views.tcl
+	@mkdir -p $(BUILD)/logs
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/14_views.tcl 2>&1 | tee $(BUILD)/logs/14_views_$$corner.log || exit 1; \
+	done
+	ls -l $(BUILD)/views $(FINAL)
 
 # ======================================================================
 # Picture

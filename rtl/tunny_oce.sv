@@ -38,10 +38,11 @@ module tunny_oce #(
   // ====================================================================
 
   // Ownership copies. Each bank and the flags take one for the enables
-  // and address and eight for the data, and each buffer macro takes one
-  // and sixteen. A copy selects at most 16 mux bits, which is 32 loads.
-  localparam int BANK_COPIES   = 9;
-  localparam int BUFFER_COPIES = 17;
+  // and address and sixteen for the data, and each buffer macro takes one
+  // and 32. A copy selects at most 8 mux bits, which is 16 loads, so the
+  // scan input still fits under 32.
+  localparam int BANK_COPIES   = 17;
+  localparam int BUFFER_COPIES = 33;
   localparam int FLAG_OWNER    = 4 * BANK_COPIES;
   localparam int BUFFER_OWNER  = FLAG_OWNER + BANK_COPIES;
   localparam int OWNER_COPIES  = BUFFER_OWNER + 3 * BUFFER_COPIES;
@@ -286,11 +287,11 @@ module tunny_oce #(
         bank_write_enable[b]   = accumulator_bank_write_enable[b];
         bank_address[8*b +: 8] = accumulator_bank_address[8*b +: 8];
       end
-      for (int d = 0; d < 8; d++) begin
+      for (int d = 0; d < 16; d++) begin
         if (decode_owner[BANK_COPIES*b+1+d]) begin
-          bank_write_data[128*b+16*d +: 16] = issue_bank_write_data[128*b+16*d +: 16];
+          bank_write_data[128*b+8*d +: 8] = issue_bank_write_data[128*b+8*d +: 8];
         end else begin
-          bank_write_data[128*b+16*d +: 16] = accumulator_bank_write_data[128*b+16*d +: 16];
+          bank_write_data[128*b+8*d +: 8] = accumulator_bank_write_data[128*b+8*d +: 8];
         end
       end
     end
@@ -322,11 +323,11 @@ module tunny_oce #(
       flag_write_enable = manager_flag_write_enable;
       flag_address      = manager_flag_address;
     end
-    for (int d = 0; d < 8; d++) begin
+    for (int d = 0; d < 16; d++) begin
       if (decode_owner[FLAG_OWNER+1+d]) begin
-        flag_write_data[16*d +: 16] = issue_flag_write_data[16*d +: 16];
+        flag_write_data[8*d +: 8] = issue_flag_write_data[8*d +: 8];
       end else begin
-        flag_write_data[16*d +: 16] = manager_flag_write_data[16*d +: 16];
+        flag_write_data[8*d +: 8] = manager_flag_write_data[8*d +: 8];
       end
     end
     for (int m = 0; m < 3; m++) begin
@@ -339,11 +340,11 @@ module tunny_oce #(
         buffer_write_enable[m]   = manager_buffer_write_enable[m];
         buffer_address[8*m +: 8] = manager_buffer_address[8*m +: 8];
       end
-      for (int d = 0; d < 16; d++) begin
+      for (int d = 0; d < 32; d++) begin
         if (decode_owner[BUFFER_OWNER+BUFFER_COPIES*m+1+d]) begin
-          buffer_write_data[256*m+16*d +: 16] = issue_buffer_write_data[256*m+16*d +: 16];
+          buffer_write_data[256*m+8*d +: 8] = issue_buffer_write_data[256*m+8*d +: 8];
         end else begin
-          buffer_write_data[256*m+16*d +: 16] = manager_buffer_write_data[256*m+16*d +: 16];
+          buffer_write_data[256*m+8*d +: 8] = manager_buffer_write_data[256*m+8*d +: 8];
         end
       end
     end

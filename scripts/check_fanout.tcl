@@ -64,6 +64,10 @@ foreach entry $counts {
 }
 set worst [lindex $counts 0 0]
 if {[llength $over]} {
+    puts "Registers over the limit:"
+    foreach entry $over {
+        puts [format "  %5d  %s" {*}$entry]
+    }
     puts "FAIL fanout: [llength $over] of [llength $counts] register outputs drive more than $max_fanout loads, worst $worst"
     puts "check_fanout: 0 passed, 1 failed"
     exit 1

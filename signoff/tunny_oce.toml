@@ -5,10 +5,14 @@
 include = "signoff/tunny_oce.limits.toml"
 design  = "design.json"
 
+# The build folder can be named per run: -D build=build/other
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ======================================================================
 # Modes
