@@ -139,7 +139,9 @@ utl::info FLW 93 "[centre_branches] tree buffers moved to the middle of their lo
 # around the macro: after routing, the east channel's branch had 195 um
 # of wire and 166 ps of slew at its far loads, and those registers came
 # 100 ps late. The far loads of a branch get a copy of its buffer in the
-# middle of them, fed from the same net, so only one wire crosses.
+# middle of them, fed from the same net, so only one wire crosses. Leaf
+# buffers are split last, because a leaf that straddled u_fl put its far
+# registers 60 ps behind the near ones.
 proc crosses {x0 y0 x1 y1 boxes} {
     foreach box $boxes {
         lassign $box left bottom right top
@@ -168,6 +170,8 @@ set branches {}
 foreach inst [$block getInsts] {
     if {[regexp {^clkbuf_(\d+)_} [$inst getName] -> level]} {
         lappend branches [list $level $inst]
+    } elseif {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend branches [list 99 $inst]
     }
 }
 set copies 0
