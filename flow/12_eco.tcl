@@ -93,7 +93,7 @@ while {[misses] && $round < $eco_rounds} {
     utl::info FLW 121 "round $round: $changed nets to route again"
 
     global_route -end_incremental
-    route_details $build_dir/reports/12_route_drc_$round.rpt
+    route_changed $build_dir/reports/12_route_drc_$round.rpt
     global_connect
     check_placement -verbose
     check_supplies

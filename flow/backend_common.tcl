@@ -36,3 +36,35 @@ proc route_details {report} {
         -output_drc $report \
         -verbose 1
 }
+
+# On a routed database, detailed_route can stop on a pin without an
+# access point (DRT-1231). The net on that pin loses its wires too, and
+# the route starts again, at most three times.
+proc route_changed {report} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {route_details $report} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {![llength $pins]} {
+            error $message
+        }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 on $pin, which the database does not hold"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            utl::warn FLW 150 "attempt $attempt: $pin had no access point, [$net getName] is routed again"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    error "detailed_route failed three times on pins without an access point"
+}
