@@ -29,7 +29,12 @@ global_route -congestion_report_file $build_dir/reports/10_congestion.rpt -verbo
 # Extracted slews came out above the global-route estimates on the long
 # channel nets, so slew and capacitance keep a margin here.
 estimate_parasitics -global_routing
+# scan_en is constant under the case analysis of both modes, which
+# hides its tree from repair_design, but sign-off still judges its slew.
+# The case analysis is lifted for the repair.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/10_congestion_repair_design.rpt

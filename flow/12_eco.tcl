@@ -59,7 +59,9 @@ while {[misses] && $round < $eco_rounds} {
     }
 
     global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -15,7 +15,9 @@ read_constraints constraints/shift.sdc
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Shift paths have 10 ns of setup slack, and after routing the first
+# run missed hold at scan_in[2] by 20 ps at SS, so the margin is wide.
+repair_timing -hold -hold_margin $shift_hold_margin -verbose
 global_connect
 
 detailed_placement
