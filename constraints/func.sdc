@@ -53,6 +53,21 @@ set_output_delay {*}$core_arrival -max 400 $stream_outputs
 set_output_delay {*}$core_arrival -min 0   $stream_outputs
 
 # ----------------------------------------------------------------------
+# clk: scan ports
+# ----------------------------------------------------------------------
+
+# The scan ports are used only in shift mode. In functional mode their
+# paths to the first and from the last flop of each chain are still
+# timed, from the mean clock arrival with no outside delay.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_input_delay  {*}$core_arrival -max 0 $scan_inputs
+set_input_delay  {*}$core_arrival -min 0 $scan_inputs
+set_output_delay {*}$core_arrival -max 0 $scan_outputs
+set_output_delay {*}$core_arrival -min 0 $scan_outputs
+
+# ----------------------------------------------------------------------
 # ring_clk: register ring and interrupt
 # ----------------------------------------------------------------------
 
