@@ -51,6 +51,21 @@ stage  = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in the layout"
 
 # ======================================================================
+# Structure
+# ======================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk and ring_clk flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tuser[18]", "s_axis_tuser[19]", "s_axis_tuser[20]",
+          "s_axis_tuser[21]", "s_axis_tuser[22]", "s_axis_tuser[23]"]
+reason = "TUSER bits 23 to 18 are ignored on input (Tunny-OCE Interface Specification, section 2.1)"
+
+# ======================================================================
 # Crossings
 # ======================================================================
 
