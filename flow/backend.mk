@@ -6,7 +6,7 @@ BACKEND       := flow/backend_settings.tcl
 BACKEND_COMMON := $(BACKEND) flow/backend_common.tcl flow/extract_spef.tcl
 
 .PHONY: scan-stitch cts global-route detail-route eco finish gds \
-        check-clock check-vt check-scan check-layers scan-shift \
+        check-clock check-vt check-scan check-layers scan-shift reset-xcheck \
         check-clock-fault check-vt-fault check-scan-fault check-layers-fault scan-shift-fault \
         backend-checks signoff views routed-picture
 
@@ -62,6 +62,9 @@ check-layers: $(LAYERS_ODB)
 scan-shift: $(SCAN_NETLIST)
 	tests/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) build/scan_shift
 
+reset-xcheck: $(BUILD)/final.v
+	bash tests/reset_xcheck/run.sh $(BUILD)/final.v
+
 # ----------------------------------------------------------------------
 # Each check on a damaged copy
 # ----------------------------------------------------------------------
@@ -93,7 +96,7 @@ scan-shift-fault: $(SCAN_NETLIST)
 
 # Every stage from the sources to GDS, the sign-off command and every
 # own check. A failure is listed and the rest still run.
-SIGNOFF_CHECKS := check-floorplan check-fanout check-clock check-vt check-scan check-layers scan-shift
+SIGNOFF_CHECKS := check-floorplan check-fanout check-clock check-vt check-scan check-layers scan-shift reset-xcheck
 
 backend-checks: $(FINAL)
 	@failed=0; summary=""; \
@@ -106,9 +109,9 @@ backend-checks: $(FINAL)
 	done; \
 	echo -e "$$summary"; exit $$failed
 
-signoff: $(FINAL)
+signoff: $(FINAL) views
 	@mkdir -p $(BUILD)/logs
-	@signoff run signoff/tunny_oce.toml --out build/signoff/full 2>&1 | tee $(BUILD)/logs/signoff.log; \
+	@signoff run signoff/tunny_oce.toml -D build=$(BUILD) --out build/signoff/full 2>&1 | tee $(BUILD)/logs/signoff.log; \
 	verdict=$$(tail -n 1 $(BUILD)/logs/signoff.log); \
 	checks=0; $(MAKE) --no-print-directory backend-checks || checks=1; \
 	echo "signoff command: $$verdict"; \
