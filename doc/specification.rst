@@ -419,7 +419,19 @@ The stream ports are flop to flop with the inner decoder, and their delays (Tunn
 
 No register drives more than 32 loads, counted through buffers and inverters. Each scale-factor bit feeds 64 partial products and so needs at least two copies. The slot constants, the column select of the lanes and the synchronized core reset also fan out widely. Copies carry the keep attribute in synthesis and are set dont_touch in the flow, so that synthesis cannot merge registers that share a D input. The core reset goes out through the two-level registered tree of Table 11, and the accumulator stall acts through a clock-gate enable.
 
-The two registers that the fanout check found over the limit on the placed design are u_ring_node.snapshot_request and the output of the snapshot acknowledge synchronizer. Both fed the load enable of the 176-bit snapshot register. The RTL now registers that load enable in six kept copies, each of which loads at most 30 bits. The check has not yet been repeated on a design placed from that RTL.
+After scan stitching every flop's output also feeds the scan input of the next flop in its chain, so a kept copy may have at most 31 functional loads. Table 13 lists the copies that the fanout check found over the limit and what each became.
+
+.. table:: Table 13  Copies sized by the fanout check
+   :align: left
+
+   ===================================================  ================  ===============================================  ====================================
+   Register                                             Loads found       Now                                              Run
+   ===================================================  ================  ===============================================  ====================================
+   u_ring_node snapshot load enable                     59 and 61         six kept copies of at most 30 loads              2026-12-20_placed
+   u_column_issue group selects                         33 after routing  four copies per lane, at most 24 loads each      2026-12-20_frozen_route
+   u_column_issue retry selects                         33 after routing  seven copies per entry, 16 loads each            2026-12-20_frozen_route
+   u_sequencer ownership copies (decode_owner)          33 after routing  one copy per 8 mux bits, 16 loads                2026-12-20_frozen_route
+   ===================================================  ================  ===============================================  ====================================
 
 LVT cells are used freely. SLVT is limited to 25% of the cells by the SoC's leakage budget and is used only where timing repair needs it.
 
@@ -431,9 +443,9 @@ Tunny-OCE is one flat level with no hardened block inside, so flat timing across
 11.1 Testbench
 --------------
 
-The self-checking testbench tb/tunny_oce_tb.sv checks every output beat, every ring word and every register read against the reference model, with the assertions of the RTL active. Table 13 lists its eleven runs, which are named by their plusargs (test=NAME). All of them passed on 2026-12-20 at LANES 2 under ``signoff run --only lock,design,bench``, in about 30 s in all.
+The self-checking testbench tb/tunny_oce_tb.sv checks every output beat, every ring word and every register read against the reference model, with the assertions of the RTL active. Table 14 lists its eleven runs, which are named by their plusargs (test=NAME). All of them passed on 2026-12-20 at LANES 2 under ``signoff run --only lock,design,bench``, in about 30 s in all.
 
-.. table:: Table 13  Testbench runs
+.. table:: Table 14  Testbench runs
    :align: left
 
    ============  ==========================================================================================================================================  ======
@@ -452,9 +464,9 @@ The self-checking testbench tb/tunny_oce_tb.sv checks every output beat, every r
    indices       every index 0 to 254 as a good and as a failed sector                                                                                       passed
    ============  ==========================================================================================================================================  ======
 
-The runs print the figures of Table 14. The latency figures come from test=decode and the stream figures from test=workload, and every run that decodes checks decode_pass_cycles.
+The runs print the figures of Table 15. The latency figures come from test=decode and the stream figures from test=workload, and every run that decodes checks decode_pass_cycles.
 
-.. table:: Table 14  Testbench figures
+.. table:: Table 15  Testbench figures
    :align: left
 
    ======================================  =======  =====================================
@@ -472,9 +484,9 @@ The coverage check of the sign-off command reached 100% of the RTL's lines and 9
 11.2 Surviving mutants
 ----------------------
 
-Four mutants survive. Table 15 gives each one and the reason why no test at the ports can see it. They are survivors and are not counted as caught.
+Four mutants survive. Table 16 gives each one and the reason why no test at the ports can see it. They are survivors and are not counted as caught.
 
-.. table:: Table 15  Surviving mutants
+.. table:: Table 16  Surviving mutants
    :align: left
 
    =========================================================================================  =============  ======================================================================================================================================================================
@@ -494,9 +506,9 @@ An abort of Output that is accepted while the next sector's beat 0 waits in the 
 11.4 Project scripts
 --------------------
 
-Table 16 gives the project's own checks that were run on 2026-12-20.
+Table 17 gives the project's own checks that were run on 2026-12-20.
 
-.. table:: Table 16  Project scripts
+.. table:: Table 17  Project scripts
    :align: left
 
    ===========================  =================================================================================  ============================================================================================

@@ -15,9 +15,14 @@ read_constraints constraints/shift.sdc
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 
-# Shift paths have 10 ns of setup slack, and after routing the first
-# run missed hold at scan_in[2] by 20 ps at SS, so the margin is wide.
-repair_timing -hold -hold_margin $shift_hold_margin -verbose
+# After routing, the first run missed shift hold at scan_in[2] by 20 ps
+# at SS. The port paths alone are repaired 40 ps early, by moving the
+# minimum port delays in this session only, because a wide margin on
+# every path put a buffer on most chain hops (10,307 of them).
+set_input_delay  {*}$tester_arrival -min -$port_hold_margin [all_inputs -no_clocks]
+set_output_delay {*}$tester_arrival -min $port_hold_margin [all_outputs]
+
+repair_timing -hold -hold_margin $hold_margin -verbose
 global_connect
 
 detailed_placement

@@ -21,8 +21,8 @@ set cts_root_buffer      BUFx16f_ASAP7_75t_L
 set cts_wire_layer       M5
 set cts_cluster_size     20
 set sram_clock_pin       clk
-set hold_margin          15
-set shift_hold_margin    40
+set hold_margin          10
+set port_hold_margin     40
 
 # Limits that scripts/check_clock.tcl and check_vt.tcl hold the design to
 set max_insertion_ps     350
