@@ -55,7 +55,11 @@ proc route_changed {report} {
         }
         foreach {line pin} $pins {
             set slash [string last / $pin]
-            set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set name  [string range $pin 0 [expr {$slash - 1}]]
+            set inst  [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ ""} $name]]
+            }
             if {$inst eq "NULL"} {
                 error "DRT-1231 on $pin, which the database does not hold"
             }
