@@ -367,6 +367,15 @@ Both streams are on the north edge, facing the read channel, with the input in t
 
 The core tree is rooted at the clk pin at the center of the north edge. Its insertion delay and skew, both counted over every register and SRAM clock pin, are held to the figures of Table 12. The SRAM clock pins hang on the register tree with no offset. The stream port registers must sit within 30 ps of the mean arrival, because the port budgets count from it and the inner decoder is built to the same insertion delay. The ring tree drives only the ring node and is not critical.
 
+The tree is built by the project's own stage (flow/9_cts.tcl) in four steps:
+
+1. The SRAM clock pins are taken off the clock net, and the tree builder builds the register tree alone, with BUFx12 and BUFx16f buffers and its wires estimated on M5.
+2. Each branch buffer is moved to the middle of its loads and out of any SRAM halo.
+3. Where some loads of a branch or leaf buffer lie on the far side of an SRAM, which is the case when both L-shaped routes to a load cross a macro, those loads get a copy of the buffer placed in their middle and fed from the same net. Branches are split from the root down, and leaves last.
+4. Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer of the register tree, fed from that leaf's input net, so that it sees the registers' arrival.
+
+Setup and hold are then repaired on the propagated tree, with a hold margin of 10 ps in functional mode. Shift mode is repaired in a session of its own, in which the port paths are held 40 ps early, because routing took up to 25 ps of hold from them. The routed runs that set these steps are 2026-12-20_clock_tree and 2026-12-21_first_signoff.
+
 9 Power grid and IR drop
 ========================
 

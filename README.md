@@ -54,11 +54,12 @@ The project needs these installed tools: `signoff` (the sign-off command; only S
 | `bash tests/run_lanes.sh` | lane-level bench and Decode at LANES 1, 2 and 4 |
 | `bash tests/reset_xcheck/run.sh [NETLIST]` | four-state reset simulation in Icarus |
 | `make repair` | synthesis through setup repair of the placed design (build/flow/7_repair.odb) |
-| `make finish` | scan stitching, clock tree, routing, ECO and the final views (build/flow/final.*) |
-| `make signoff` | the whole flow from a clean checkout, `signoff run`, and every own check |
+| `make finish` | scan stitching, clock tree, routing, ECO and the final database, netlist, SPEF and GDS (build/flow/final.*) |
+| `make views` | the LEF, Liberty models at SS and FF and the constraints for integration (build/flow/views/) |
+| `make signoff` | the whole flow from a clean checkout, the views, `signoff run`, and every own check |
 | `bash .ci/run` | the CI test command |
 
-`THREADS=N` sets the thread count of the flow (default 8). Runs repeat exactly only at a fixed count.
+`THREADS=N` sets the thread count of the flow (default 8). Runs repeat exactly only at a fixed count. `BUILD=DIR` builds in another folder, and `signoff run signoff/tunny_oce.toml -D build=DIR` judges it.
 
 ## Documents
 
