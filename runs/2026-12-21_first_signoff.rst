@@ -62,3 +62,15 @@ The 19 clock pins over the slew limit are the registers of clkbuf_leaf_134, whic
 The port buffers and the scan port delays were missing from the flow and the constraints, and the structure check needed the two lockup latches and the ignored TUSER bits listed. Each was fixed in the flow, the functional SDC or the sign-off configuration. The ECO stage now takes the wires off a net whose pin the router finds without an access point, and routes again.
 
 Not run on this database: mutants, bench and coverage (they judge the RTL, which changed after this netlist), rtl, and the project's own scripts.
+
+3. Clock tree of the next placement
+-----------------------------------
+
+With the leaf buffers split across the SRAMs too, the tree of the first placement read 62.6 ps of skew after a global route of the tree database alone, against 89.2 ps before. The next run started from a new placement (the RTL copies and the port buffers changed the netlist), and on its global-route database the same stage gave 88.3 ps. The split is systematic, east against west:
+
+.. code-block:: text
+
+   clkbuf_leaf_9  (55,72)   west channel  sinks 279.7 ps   2_0_0_far -> 4_1_far 29.6 ps, 4_1_far -> leaf 30.9 ps
+   clkbuf_leaf_72 (191,192) east channel  sinks 360.0 ps   2_3_0_far -> 4_15    63.2 ps, 4_15 -> leaf    57.1 ps
+
+The level-4 buffers of the east channel each drive 14 to 16 leaf buffers strung along the 14 um channel between the two columns of the east stack, which is about 170 um long, while those of the west drive six or fewer over a short span. The tree builder balances on its own wire estimate, which does not see that the east stack forces the branch into one long channel. Not tried yet: splitting the long level-4 nets of the east channel by distance, as the far-side copies split them by SRAM crossings.
