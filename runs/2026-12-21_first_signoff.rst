@@ -73,4 +73,16 @@ With the leaf buffers split across the SRAMs too, the tree of the first placemen
    clkbuf_leaf_9  (55,72)   west channel  sinks 279.7 ps   2_0_0_far -> 4_1_far 29.6 ps, 4_1_far -> leaf 30.9 ps
    clkbuf_leaf_72 (191,192) east channel  sinks 360.0 ps   2_3_0_far -> 4_15    63.2 ps, 4_15 -> leaf    57.1 ps
 
-The level-4 buffers of the east channel each drive 14 to 16 leaf buffers strung along the 14 um channel between the two columns of the east stack, which is about 170 um long, while those of the west drive six or fewer over a short span. The tree builder balances on its own wire estimate, which does not see that the east stack forces the branch into one long channel. Not tried yet: splitting the long level-4 nets of the east channel by distance, as the far-side copies split them by SRAM crossings.
+The level-4 buffers of the east channel each drive 14 to 16 leaf buffers strung along the 14 um channel between the two columns of the east stack, which is about 170 um long, while those of the west drive six or fewer over a short span. The tree builder balances on its own wire estimate, which does not see that the east stack forces the branch into one long channel. Splitting those level-4 nets by the span of their loads was tried on the tree of the same placement, after a global route of the tree database alone. Each net whose loads spread over more than 60 um got a second buffer for its farther half, fed from the same parent net (14 splits). Table 2 shows that it made the east side later, because the wire from the parent to the far half remained and the parent net gained a load. It was not kept.
+
+.. table:: Table 2  Late arrival at SS on global-route parasitics of the tree database
+   :align: left
+
+   =========================  ===========  ==========  ===========  ===========
+   Tree                       Earliest     Median      Latest       Skew
+   =========================  ===========  ==========  ===========  ===========
+   Stage as committed         276.7 ps     311.7 ps    377.6 ps     101.0 ps
+   With the span split        278.4 ps     311.5 ps    408.0 ps     129.6 ps
+   =========================  ===========  ==========  ===========  ===========
+
+The east channel needs a trunk of its own, a buffer in the middle of the channel that feeds the level-4 buffers along it, which was not built in this run.
