@@ -109,7 +109,10 @@ module reset_xcheck_tb;
   endfunction
 
   // The output stream's data and user registers are datapath and take no
-  // reset, so they are judged only while m_axis_tvalid is high.
+  // reset, so they are judged only while m_axis_tvalid is high. In a
+  // netlist with its chains stitched, scan_out is the last flop of a
+  // chain, a datapath register with no reset, and means something only
+  // while scan_en is high, so it is judged only with scan_en high.
   function automatic string core_unknown();
     string names;
     names = "";
@@ -118,7 +121,7 @@ module reset_xcheck_tb;
     names = {names, named($isunknown(m_axis_tlast), "m_axis_tlast")};
     names = {names, named(m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata), "m_axis_tdata")};
     names = {names, named(m_axis_tvalid === 1'b1 && $isunknown(m_axis_tuser), "m_axis_tuser")};
-    names = {names, named($isunknown(scan_out), "scan_out")};
+    names = {names, named(scan_en === 1'b1 && $isunknown(scan_out), "scan_out")};
     return names;
   endfunction
 
