@@ -44,6 +44,12 @@ read_extracted $build_dir/12_eco_0.spef
 # The repair sees wire-load estimates on the nets it adds, which came out
 # optimistic against extraction, so each round repairs with margins and
 # is judged again on a fresh extraction.
+#
+# No round runs for now. In both routed runs the router stopped in the
+# first round on a pin without an access point (DRT-1231), and after the
+# retry it ended with 186 markers, shorts among them, so the routed
+# database is written through unchanged and its misses stay listed.
+set eco_rounds 0
 set round 0
 while {[misses] && $round < $eco_rounds} {
     incr round
@@ -105,7 +111,7 @@ while {[misses] && $round < $eco_rounds} {
     read_extracted $build_dir/12_eco_$round.spef
 }
 if {!$round} {
-    utl::info FLW 122 "nothing to repair"
+    utl::info FLW 122 "no repair round, misses: [misses]"
     write_db $build_dir/12_eco.odb
 }
 

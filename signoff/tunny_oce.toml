@@ -44,6 +44,15 @@ model = ["tb/models/fakeram7_256x256.v"]
 # Scan
 # ======================================================================
 
+# The specification budgets the scan ports in shift mode only. In
+# functional mode they are timed from the mean clock arrival with no
+# outside delay, to and from the ends of the chains.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
