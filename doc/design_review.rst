@@ -63,7 +63,7 @@ The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their 
      - At power-up with rst_n low the clock gates are closed, so the gated flops see no edge and s_axis_tready, m_axis_tvalid and the slot table stay unknown.
      - high
      - Every clock-gate enable is ORed with its domain's reset.
-     - four-state reset simulation in Icarus by tests/reset_xcheck/run.sh (passed)
+     - four-state reset simulation in Icarus by tests/reset_xcheck/run.sh on the RTL and on the final netlist of run 2026-12-21_closure (passed)
    * - R9
      - A start is accepted and rst_n falls 2 ns later. The ring side misses the acknowledge and the core replays the start after its release. s_axis_tready is also still 1 at the first edge after rst_n falls.
      - medium
@@ -73,7 +73,7 @@ The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their 
      - Each scale-factor bit feeds 64 partial products. Its copies share a D input and are merged by synthesis, so the placed netlist is back at 64 loads. The reset, the accumulator stall and the lane select also exceed 32.
      - high
      - Copies are kept (keep attribute, dont_touch), the reset goes out through a registered tree, the stall acts through the clock-gate enable, and loads are counted through buffers and inverters.
-     - scripts/check_fanout.tcl, which found two registers at 59 loads on the placed design of run 2026-12-20_placed, fixed in the RTL (32 at most on the placed design of run 2026-12-20_frozen_route, passed); on that run's routed design 102 registers drive 33 loads, 32 functional loads and the next flop's scan input (failed, open)
+     - scripts/check_fanout.tcl, which found two registers at 59 loads on the placed design of run 2026-12-20_placed and 102 at 33 loads (32 functional loads and the next flop's scan input) on the routed design of run 2026-12-20_frozen_route, each fixed in the RTL; 29 at most on the placed and routed design of run 2026-12-21_closure (passed)
    * - R11
      - A pass counter from the first to the last bank read gives 2,048 by construction and hides set-up cycles.
      - medium
@@ -83,12 +83,12 @@ The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their 
      - Taking the SRAM clock pins about 55 ps early to meet their 50 ps hold leaves 25 ps for the register tree, and the skew lands at 77 to 86 ps against 80 ps.
      - medium
      - No clock offset. Two to five hold buffers per SRAM input, 3,000 to 7,400 cells, are in the budget.
-     - hold at FF and skew by scripts/check_clock.tcl on the detailed-routed design of run 2026-12-20_frozen_route: skew 150.9 ps at the east SRAM clock pins (failed, open), hold -28.9 ps before the ECO stage (open)
+     - hold at FF by sign-off and skew by scripts/check_clock.tcl on the final design of run 2026-12-21_closure: functional hold met at every corner, SRAM inputs included (passed); skew 108.7 ps, from the west channel to the east SRAM clock pins (failed, open)
    * - R13
      - A sector with TLAST at beat 299, a missing TLAST or a header change at beat 256, a start during Ingest, a ring word in the first cycles after ring reset, and a chain hop between clock domains in shift with the clocks out of phase have no stated outcome.
      - medium
      - Framing by beat counter, TLAST and first-beat marker with a framing-error outcome, a busy refusal and an abort, the ring release stated in the Tunny-OCE Interface Specification, and one tester clock on both clock ports in shift.
-     - test=framing, test=refusals with a start while busy, test=abort with an abort in mid-Ingest and test=ring_reset with ring words at edges 1 to 3 after the release (all passed), and the scan shift simulation by tests/scan_shift/run.sh, which passed on the netlist of the first clock tree (run 2026-12-20_scan_stitch) and has not yet run on the current netlist
+     - test=framing, test=refusals with a start while busy, test=abort with an abort in mid-Ingest and test=ring_reset with ring words at edges 1 to 3 after the release (all passed), and the scan shift simulation by tests/scan_shift/run.sh on the final netlist of run 2026-12-21_closure (all passed)
 
 2 Review of the fixed plan
 ==========================

@@ -365,7 +365,7 @@ Both streams are on the north edge, facing the read channel, with the input in t
 8.4 Clock tree
 --------------
 
-The core tree is rooted at the clk pin at the center of the north edge. Its insertion delay and skew, both counted over every register and SRAM clock pin, are held to the figures of Table 12. The SRAM clock pins hang on the register tree with no offset. The stream port registers must sit within 30 ps of the mean arrival, because the port budgets count from it and the inner decoder is built to the same insertion delay. The ring tree drives only the ring node and is not critical.
+The core tree is rooted at the clk pin at the center of the north edge. Its insertion delay and skew, both counted over every register and SRAM clock pin, are held to the figures of Table 13. The SRAM clock pins hang on the register tree with no offset. The stream port registers must sit within 30 ps of the mean arrival, because the port budgets count from it and the inner decoder is built to the same insertion delay. The ring tree drives only the ring node and is not critical.
 
 The tree is built by the project's own stage (flow/9_cts.tcl) in four steps:
 
@@ -383,40 +383,51 @@ The supplies are VDD and VSS. The grid has M1 and M2 followpins along the rows, 
 
 Static IR drop must stay within 3% of 0.63 V, which is 18.9 mV, on each rail. Tunny-OCE is one flat level, so the whole limit belongs to it and is not shared out between levels. Each 256x128 is taken at 3 mW and each 256x256 at 5 mW, 30 mW in all or about 48 mA at 0.63 V, drawn through the M5 straps along the two stacks. The logic's power comes from the activity of the sustained workload run of the testbench.
 
-Power and static IR drop have not yet been measured, because they need the first routed run.
+Sign-off measured power and static IR drop on the final design of run 2026-12-21_closure, with the activity of the workload run on the final netlist, at its typical corner and with each supply fed over its M9 pins. Both are estimates, because the SRAM power is the figure given above. Table 12 gives the result.
+
+.. table:: Table 12  Power and static IR drop
+   :align: left
+
+   ==============  ===================  =================================
+   Figure          Measured             Limit
+   ==============  ===================  =================================
+   Power           73.3 mW              none
+   Drop on VDD     8.9 mV, 1.27%        3% of the supply
+   Drop on VSS     6.6 mV, 0.95%        3% of the supply
+   ==============  ===================  =================================
 
 10 Sizes and margins
 ====================
 
-Table 12 gives the main sizes and margins, as planned and as measured on 2026-12-20. Runs are named as in the table of runs, and bench runs by their plusargs. Figures that rest on the typical-only SRAM model are marked as estimates.
+Table 13 gives the main sizes and margins, as planned and as measured on 2026-12-20 and 2026-12-21. Runs are named as in the table of runs, and bench runs by their plusargs. Figures that rest on the typical-only SRAM model are marked as estimates.
 
-.. table:: Table 12  Sizes and margins
+.. table:: Table 13  Sizes and margins
    :align: left
 
-   ==================  ===============================================  =======================================================================  ================================================  =============================================
-   Item                Plan                                             Basis of the plan                                                        Measured                                          Run or script
-   ==================  ===============================================  =======================================================================  ================================================  =============================================
-   LANES               2                                                nearest 48,000 cells                                                     2                                                 2026-12-20_synth_lanes
-   Cells               about 48,000 at LANES 2, about 60% in the lanes  each lane about 60 GF multipliers, 4 inversions and 1,500 pipeline bits  50,897 logic cells, 55,082 with buffers and ties  2026-12-20_synth_lanes
-   Standard-cell area  about 6,500 um2 with scan                        10,000 scan flops at 0.37 um2 and 38,000 gates at 0.07 um2               7,471 um2, 8,712 um2 with scan flops              2026-12-20_synth_lanes, 2026-12-20_placed
-   Core area           about 41,300 um2                                 section 8.1                                                              45,513 um2, 231.55 x 196.56 um                    2026-12-20_placed
-   Utilization         53% at the start                                 specification                                                            52.8% after global placement                      2026-12-20_placed
-   Logic per stage     about 840 ps at SS                               (1,000 - 30 - 60 - 25) / 1.05                                            worst setup slack +138.1 ps, TNS 0                2026-12-20_placed
+   ==================  ===============================================  =======================================================================  ===========================================  ============================
+   Item                Plan                                             Basis of the plan                                                        Measured                                     Run or script
+   ==================  ===============================================  =======================================================================  ===========================================  ============================
+   LANES               2                                                nearest 48,000 cells                                                     2                                            2026-12-20_synth_lanes
+   Cells               about 48,000 at LANES 2, about 60% in the lanes  each lane about 60 GF multipliers, 4 inversions and 1,500 pipeline bits  55,904 at synthesis, 67,995 routed           2026-12-21_closure
+   Standard-cell area  about 6,500 um2 with scan                        10,000 scan flops at 0.37 um2 and 38,000 gates at 0.07 um2               8,760 um2 with scan flops, 9,864 um2 routed  2026-12-21_closure
+   Core area           about 41,300 um2                                 section 8.1                                                              45,599 um2, 231.98 x 196.56 um               2026-12-21_closure
+   Utilization         53% at the start                                 specification                                                            52.8% after global placement                 2026-12-21_closure
+   Logic per stage     about 840 ps at SS                               (1,000 - 30 - 60 - 25) / 1.05                                            worst setup slack +36.3 ps, extracted        2026-12-21_closure, sign-off
    GF multiply         250 to 300 ps at SS, LVT                         AND plane, 4-level XOR tree, 2-level reduction                           not measured on its own
-   SRAM read           about 250 ps, estimate                           220 ps with the 10% derate of a typical-only view                        read path slack +564.6 ps, estimate               2026-12-20_placed
-   SRAM hold           1,488 inputs at 50 ps at FF, estimate            2 to 5 hold buffers each, 3,000 to 7,400 cells                           not yet measured
-   Stream input path   about 440 ps                                     (1,000 - 450 - 30 - 25 - 30) / 1.05                                      slack +152.2 ps                                   2026-12-20_placed
-   Stream output path  about 455 ps                                     (1,000 - 400 - 30 - 60 - 30) / 1.05                                      slack +250.6 ps                                   2026-12-20_placed
-   Insertion delay     at most 350 ps at SS                             specification                                                            not yet measured
-   Skew                at most 80 ps                                    specification                                                            not yet measured
-   Fanout              at most 32 loads per register                    counted through buffers and inverters                                    59 on two registers, since fixed in the RTL       scripts/check_fanout.tcl on 2026-12-20_placed
-   SLVT                at most 25% of cells                             the SoC's leakage budget                                                 no SLVT cell                                      2026-12-20_placed
-   Column latency      11 of at most 16 edges                           section 5                                                                11 for 0 to 4 erasures                            test=decode
-   ==================  ===============================================  =======================================================================  ================================================  =============================================
+   SRAM read           about 250 ps, estimate                           220 ps with the 10% derate of a typical-only view                        read path slack +564.6 ps, estimate          2026-12-20_placed
+   SRAM hold           1,488 inputs at 50 ps at FF, estimate            2 to 5 hold buffers each, 3,000 to 7,400 cells                           met at FF, estimate                          2026-12-21_closure, sign-off
+   Stream input path   about 440 ps                                     (1,000 - 450 - 30 - 25 - 30) / 1.05                                      slack +152.2 ps                              2026-12-20_placed
+   Stream output path  about 455 ps                                     (1,000 - 400 - 30 - 60 - 30) / 1.05                                      slack +250.6 ps                              2026-12-20_placed
+   Insertion delay     at most 350 ps at SS                             specification                                                            341.3 ps                                     scripts/check_clock.tcl
+   Skew                at most 80 ps                                    specification                                                            108.7 ps, missed                             scripts/check_clock.tcl
+   Fanout              at most 32 loads per register                    counted through buffers and inverters                                    29 on the routed design                      scripts/check_fanout.tcl
+   SLVT                at most 25% of cells                             the SoC's leakage budget                                                 no SLVT cell                                 scripts/check_vt.tcl
+   Column latency      11 of at most 16 edges                           section 5                                                                11 for 0 to 4 erasures                       test=decode
+   ==================  ===============================================  =======================================================================  ===========================================  ============================
 
 The first synthesis settled the lane count (run 2026-12-20_synth_lanes). LANES = 2 gave 55,082 cells, of which 4,185 were buffers and ties, and LANES = 1 gave 45,467 cells, of which 42,057 were logic cells. Sign-off counts the planned size with buffers and ties aside. On that count LANES = 2 lies 2,897 cells above 48,000 and LANES = 1 lies 5,943 below, so LANES stays 2. Each lane adds about 9,600 cells, and LANES = 4 was not synthesized.
 
-The placed figures were taken after repair at SS with ideal clocks, placement parasitics, 5% derate on cells and nets and 10% on the SRAMs. Functional hold at FF, insertion delay, skew and every figure with routed parasitics come from later runs not yet made.
+The placed figures were taken after repair at SS with ideal clocks, placement parasitics, 5% derate on cells and nets and 10% on the SRAMs. The figures of run 2026-12-21_closure are the routed design's, with extracted parasitics, from sign-off or from the project's scripts as named.
 
 The logic between two registers may take about 840 ps at SS. The 1,000 ps period loses 30 ps of setup uncertainty, about 60 ps of clock-to-output and 25 ps of setup, and the rest is divided by 1.05 for the 5% derate. Skew is not in this figure. The stages inside a lane are local and see little of it. The bank bus from the capture register to the lane input register (E1 to E2) spans the die, and with the full 80 ps of skew against it, about 760 ps remain for the wire and its repeaters. A GF(2^8) multiplier takes 250 to 300 ps with LVT cells, so a lane stage with one level of multiplication and its XOR sum leaves room for the wire and for the fanout of the slot constants.
 
@@ -424,13 +435,13 @@ The macro's clock-to-output is about 220 ps on its typical-only view. With the 1
 
 Each SRAM input needs 50 ps of hold at FF on the typical-only model. The eight macros have 1,488 inputs, 138 on each 256x128 (128 data, 8 address and 2 enables) and 266 on each 256x256. Two to five hold buffers per input, placed in the channels, come to 3,000 to 7,400 cells, which the cell budget carries. Clocking the SRAM pins about 55 ps early instead would leave the register tree 25 ps and put the skew at 77 to 86 ps against 80 ps, so there is no clock offset. These figures are estimates.
 
-The stream ports are flop to flop with the inner decoder, and their delays (Tunny-OCE Interface Specification, section 1.2) count from the mean clock arrival at the port registers. A port register may sit 30 ps from the mean. The input path inside the block therefore has about 440 ps and the output path about 455 ps, as Table 12 derives, and both are short runs from the north band to the north edge. The ring ports and irq keep more than 5 ns inside the block.
+The stream ports are flop to flop with the inner decoder, and their delays (Tunny-OCE Interface Specification, section 1.2) count from the mean clock arrival at the port registers. A port register may sit 30 ps from the mean. The input path inside the block therefore has about 440 ps and the output path about 455 ps, as Table 13 derives, and both are short runs from the north band to the north edge. The ring ports and irq keep more than 5 ns inside the block.
 
 No register drives more than 32 loads, counted through buffers and inverters. Each scale-factor bit feeds 64 partial products and so needs at least two copies. The slot constants, the column select of the lanes and the synchronized core reset also fan out widely. Copies carry the keep attribute in synthesis and are set dont_touch in the flow, so that synthesis cannot merge registers that share a D input. The core reset goes out through the two-level registered tree of Table 11, and the accumulator stall acts through a clock-gate enable.
 
-After scan stitching every flop's output also feeds the scan input of the next flop in its chain, so a kept copy may have at most 31 functional loads. Table 13 lists the copies that the fanout check found over the limit and what each became.
+After scan stitching every flop's output also feeds the scan input of the next flop in its chain, so a kept copy may have at most 31 functional loads. Table 14 lists the copies that the fanout check found over the limit and what each became.
 
-.. table:: Table 13  Copies sized by the fanout check
+.. table:: Table 14  Copies sized by the fanout check
    :align: left
 
    ===================================================  ================  ===============================================  ====================================
@@ -452,9 +463,9 @@ Tunny-OCE is one flat level with no hardened block inside, so flat timing across
 11.1 Testbench
 --------------
 
-The self-checking testbench tb/tunny_oce_tb.sv checks every output beat, every ring word and every register read against the reference model, with the assertions of the RTL active. Table 14 lists its eleven runs, which are named by their plusargs (test=NAME). All of them passed on 2026-12-20 at LANES 2 under ``signoff run --only lock,design,bench``, in about 30 s in all.
+The self-checking testbench tb/tunny_oce_tb.sv checks every output beat, every ring word and every register read against the reference model, with the assertions of the RTL active. Table 15 lists its eleven runs, which are named by their plusargs (test=NAME). All of them passed on 2026-12-20 at LANES 2 under ``signoff run --only lock,design,bench``, in about 30 s in all.
 
-.. table:: Table 14  Testbench runs
+.. table:: Table 15  Testbench runs
    :align: left
 
    ============  ==========================================================================================================================================  ======
@@ -473,9 +484,9 @@ The self-checking testbench tb/tunny_oce_tb.sv checks every output beat, every r
    indices       every index 0 to 254 as a good and as a failed sector                                                                                       passed
    ============  ==========================================================================================================================================  ======
 
-The runs print the figures of Table 15. The latency figures come from test=decode and the stream figures from test=workload, and every run that decodes checks decode_pass_cycles.
+The runs print the figures of Table 16. The latency figures come from test=decode and the stream figures from test=workload, and every run that decodes checks decode_pass_cycles.
 
-.. table:: Table 15  Testbench figures
+.. table:: Table 16  Testbench figures
    :align: left
 
    ======================================  =======  =====================================
@@ -493,9 +504,9 @@ The coverage check of the sign-off command reached 100% of the RTL's lines and 9
 11.2 Surviving mutants
 ----------------------
 
-Four mutants survive. Table 16 gives each one and the reason why no test at the ports can see it. They are survivors and are not counted as caught.
+Four mutants survive. Table 17 gives each one and the reason why no test at the ports can see it. They are survivors and are not counted as caught.
 
-.. table:: Table 16  Surviving mutants
+.. table:: Table 17  Surviving mutants
    :align: left
 
    =========================================================================================  =============  ======================================================================================================================================================================
@@ -515,23 +526,28 @@ An abort of Output that is accepted while the next sector's beat 0 waits in the 
 11.4 Project scripts
 --------------------
 
-Table 17 gives the project's own checks that were run on 2026-12-20.
+Table 18 gives the project's own checks. The results on the final design are from run 2026-12-21_closure, and each damaged input was made by the check's fault target of the Makefile, on the routed design of run 2026-12-21_first_signoff or, for the floorplan, on the placed design. The fanout check failed on real designs, which section 10 describes.
 
-.. table:: Table 17  Project scripts
+.. table:: Table 18  Project scripts
    :align: left
 
-   ===========================  =================================================================================  ============================================================================================
-   Script                       Check                                                                              Result
-   ===========================  =================================================================================  ============================================================================================
-   tests/reset_xcheck/run.sh    four-state reset simulation in Icarus, no control output unknown after each reset  6 passed on the RTL, and 3 of 6 failed on a copy with the s_axis_tready reset removed
-   tests/run_lanes.sh           lane bench for 0 to 4 erasures, and Decode at LANES 1, 2 and 4                     4 passed, lane latency 9 edges at the lane ports, Decode issue 4,096, 2,048 and 1,024 cycles
-   scripts/check_floorplan.tcl  floorplan and scan targets on the placed design                                    passed on run 2026-12-20_placed, and failed on a copy with u_sb0 turned R0
-   scripts/check_fanout.tcl     loads of every register through buffers and inverters                              failed on run 2026-12-20_placed (section 10), repeat pending
-   ===========================  =================================================================================  ============================================================================================
+   ===========================  =================================================================================  ==========================================================================  ======================================================
+   Script                       Check                                                                              Result on the final design                                                  On a damaged input
+   ===========================  =================================================================================  ==========================================================================  ======================================================
+   tests/reset_xcheck/run.sh    four-state reset simulation in Icarus, no control output unknown after each reset  6 passed on the RTL and on the final netlist                                3 of 6 failed with the s_axis_tready reset removed
+   tests/run_lanes.sh           lane bench for 0 to 4 erasures, and Decode at LANES 1, 2 and 4                     4 passed, lane latency 9 edges, Decode issue 4,096, 2,048 and 1,024 cycles
+   scripts/check_floorplan.tcl  floorplan and scan targets on the placed design                                    9 passed, utilization 52.8%, aspect 1.18                                    failed with u_sb0 turned R0
+   scripts/check_fanout.tcl     loads of every register through buffers and inverters                              passed, 29 loads at most                                                    failed on runs 2026-12-20_placed and _frozen_route
+   scripts/check_clock.tcl      insertion delay, skew and port registers at SS and FF                              insertion 341.3 ps passed, skew 108.7 ps failed, port registers passed      failed with four delay cells ahead of one clock pin
+   scripts/check_vt.tcl         SLVT share                                                                         0% passed                                                                   failed with a third of the cells turned SLVT
+   scripts/check_scan.tcl       chains, balance, lockups, synchronizer ends, scan enable                           5 passed, 8 chains of 1,412 flops                                           failed with the first lockup latch taken out
+   scripts/check_layers.tcl     signal and supply layers                                                           2 passed, signals to M7                                                     failed with a signal wire on M8
+   tests/scan_shift/run.sh      a pattern shifted through every chain of the netlist                               passed, 8 chains in 1,668 cycles                                            1 of 8 chains failed with one flop's SI tied to its QN
+   ===========================  =================================================================================  ==========================================================================  ======================================================
 
 The four-state simulation found m_axis_tlast unknown after reset, and m_axis_tlast is now reset. The Decode issue times at LANES 1, 2 and 4 meet 4,096 / LANES, and the lane latency of 9 edges and the two edges of the bank read give the 11 edges of section 5.
 
 11.5 Not yet run
 ----------------
 
-The clock tree figures (insertion delay, skew and functional hold at FF), routing, sign-off timing at SS and FF with extracted parasitics, power and static IR drop, DRC and LVS have not yet run. The fanout check has not yet run on the routed design. The scan shift simulation through every chain passed on the netlist of the first clock tree (run 2026-12-20_scan_stitch) and has not yet run on the current netlist.
+The ECO stage's repairs are not in the final design, because its router ended with 186 markers after a pin without an access point (run 2026-12-21_closure). The fault targets of the own checks were last run on the routed design of run 2026-12-21_first_signoff, not on the final one.

@@ -10,35 +10,46 @@ Tunny-OCE is the Reed-Solomon outer-code engine of a nearline hard-disk drive So
 
 ![Routed layout of tunny_oce](runs/routed.png)
 
-The picture is the detailed-routed design of run 2026-12-20_frozen_route: the syndrome banks on the west edge, the buffer and flag SRAMs on the east edge, the two lanes and the column issue between them, stream pins on the north edge and ring and scan pins on the south edge. runs/placed.png shows the same floorplan after placement.
+The picture is the final routed design of run 2026-12-21_closure: the syndrome banks on the west edge, the buffer and flag SRAMs on the east edge, the two lanes and the column issue between them, stream pins on the north edge and ring and scan pins on the south edge. Wires are coloured by layer, M2 blue to M7 purple.
 
 ## Status
 
-The design is **not signed off**. The frozen RTL has been routed in detail with no router violation, but the ECO stage, the GDS and a whole `signoff` run on it have not been made yet. The RTL is frozen at commit 805e063: from there an RTL change needs a reason from a report, a review finding or a failing test. The figures below come from commit 805e063 (RTL) and 31cab5b (bench), and from the runs recorded in runs/.
+The design is **not signed off**. The whole `signoff` run on the routed GDS ends SIGNOFF_VERDICT_LINE, and the project's clock skew check fails. Every miss stands in signoff/pending with its figure and cause, and runs/signoff.csv holds the recorded figures. The figures below come from commit COMMIT_ID and from the runs recorded in runs/.
+
+The RTL was frozen at commit 805e063. After the freeze it changed twice, each time for the fanout report of a routed run: the column issue's group and retry selects (commit 160420a) and the SRAM ownership copies (commit f93ad4a) drove 32 functional loads and the next flop's scan input. Tunny-OCE is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply.
 
 Table 1 gives each target against its measured figure.
 
 | Target | Limit | Measured | Run or script |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, slack >= 0 | +73.3 ps on the detailed-routed design, extracted parasitics | run 2026-12-20_frozen_route |
-| Hold at FF | slack >= 0 | -28.9 ps before the ECO stage | run 2026-12-20_frozen_route |
-| Cells | about 48,000 (sign-off ceiling 96,000) | 55,082 at synthesis, 50,897 without buffers and ties | run 2026-12-20_synth_lanes |
+| Core clock at SS, setup | 1.0 GHz, slack >= 0 | +36.3 ps, extracted parasitics, 5% OCV | `signoff run`, run 2026-12-21_closure |
+| Hold, functional mode | slack >= 0 at SS and FF | met at SS, TT and FF | `signoff run`, run 2026-12-21_closure |
+| Hold, shift mode | slack >= 0 | -33.6 ps at FF on the ring outputs, -2.7 ps at scan_in[7] (open) | `signoff run`, run 2026-12-21_closure |
+| Slew | Liberty's 320 ps | 24 pins over at SS, worst 445.5 ps (open) | `signoff run`, run 2026-12-21_closure |
+| Cells | about 48,000 (sign-off ceiling 96,000) | 55,904 at synthesis; 67,995 placed with the clock tree and hold buffers | run 2026-12-21_closure |
 | Lanes | 1, 2 or 4, nearest 48,000 cells | 2 | run 2026-12-20_synth_lanes |
-| Decode latency, 0 to 4 erasures | at most 16, all equal | 11 for each | bench, `signoff run --only bench` |
+| Decode latency, 0 to 4 erasures | at most 16, all equal | 11 for each | bench, `signoff run` |
 | Decode pass | 4,096 / LANES cycles | 2,048 at LANES 2; 4,096 and 1,024 at LANES 1 and 4 | bench; tests/run_lanes.sh |
 | Stream in and out | 512 cycles per sector | 512 and 512 | bench, workload run |
-| Register fanout | at most 32 loads | 32 after placement; 33 on 102 registers after routing (the next flop's scan input) | scripts/check_fanout.tcl, runs 2026-12-20_placed and 2026-12-20_frozen_route |
-| Starting utilization, aspect | 53%, at most 1.5 | 52.8%, 1.18 (core 231.55 x 196.56 um) | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells | 0% | scripts/check_vt.tcl on the routed design |
-| Core insertion delay, skew at SS | at most 350 ps, 80 ps | 410.4 ps and 150.9 ps, both at the east SRAM clock pins; the registers' port mean is 267 ps | scripts/check_clock.tcl, run 2026-12-20_frozen_route |
-| Port registers to mean arrival | within 30 ps | 15.0 ps at SS, 14.6 ps at FF | scripts/check_clock.tcl |
-| Static IR drop per rail | at most 3% | not measured | |
-| Routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations, 0 antenna violations | scripts/check_layers.tcl, run 2026-12-20_frozen_route |
-| Scan | 8 chains balanced within one flop | 1,398 and 1,399 flops, 2 lockup latches | scripts/check_scan.tcl |
-| Coverage | 90% of lines and branches | 100% and 99.50% | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` |
+| Register fanout | at most 32 loads after placement and routing | 29 on the routed design | scripts/check_fanout.tcl, run 2026-12-21_closure |
+| Starting utilization, aspect | 53%, at most 1.5 | 52.8%, 1.18 (core 231.98 x 196.56 um) | scripts/check_floorplan.tcl |
+| SLVT share | at most 25% of cells | 0% | scripts/check_vt.tcl |
+| Core insertion delay at SS | at most 350 ps | 341.3 ps | scripts/check_clock.tcl, run 2026-12-21_closure |
+| Core clock skew at SS | at most 80 ps | 108.7 ps, west channel to the east SRAM clock pins (open) | scripts/check_clock.tcl, run 2026-12-21_closure |
+| Port registers to mean arrival | within 30 ps | +22.8 ps at SS, -17.1 ps at FF | scripts/check_clock.tcl |
+| Port registers, sign-off's window | 50 ps on ASAP7 | 51.2 ps at the head of scan chain 7 (open) | `signoff run`, run 2026-12-21_closure |
+| Static IR drop per rail | at most 3% | 8.9 mV on VDD and 6.6 mV on VSS (1.27% and 0.95% of the supply of sign-off's typical corner), 73.3 mW, estimate | `signoff run`, run 2026-12-21_closure |
+| Routing | signals M1 to M7, power M8 and M9, no marker | met, 0 markers; DRC and LVS passed | `signoff run`, scripts/check_layers.tcl |
+| Scan | 8 chains balanced within one flop | 8 chains of 1,412 flops, 2 lockup latches; shift simulation passed | scripts/check_scan.tcl, tests/scan_shift/run.sh |
+| Four-state reset | no control output unknown | 6 of 6 on the RTL and on the final netlist | tests/reset_xcheck/run.sh |
+| Coverage | 90% of lines and branches | 100% and 99.50% | `signoff run` |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `signoff run` |
 
-Closed: the specification, the reference model, the RTL and its testbench, the function checks of sign-off (lock, design, bench, coverage, mutants), gate-level simulation of the synthesized netlist, the four-state reset simulation, the placed design's timing and fanout, the floorplan targets, the scan chains, the routing layers and the SLVT share. Open: the ECO stage and GDS of the frozen RTL, the whole `signoff` run at both corners and in both modes, hold at FF, insertion delay and skew at the east SRAMs, register fanout after scan stitching, IR drop, DRC and LVS, and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC). signoff/pending lists what stands open, with figures.
+Closed: the specification, the reference model, the RTL and its testbench, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup at SS and functional hold at every corner, insertion delay, register fanout, the SLVT share, the scan chains and their shift simulation, the four-state reset check on the final netlist, and the hand-off views. Open, each in signoff/pending: clock skew (108.7 ps against 80), one port register 1.2 ps outside sign-off's window, 24 slew violations, and shift-mode hold at the ring outputs and at scan_in[7]. The last three are left because the ECO stage's router stopped on a pin without an access point and then ended with 186 markers, so the ECO's repairs are not in the final database (run 2026-12-21_closure).
+
+## Hand-off
+
+`make finish` and `make views` write the views for integration: build/flow/final.gds, final.v (netlist), final.spef and final.def, and build/flow/views/ with tunny_oce.lef, the Liberty models tunny_oce_slow.lib (SS) and tunny_oce_fast.lib (FF), each written in a session of its own corner without the assumed port driver, and the constraints as read at each corner. The models carry the clock tree as min and max clock tree paths; the mean arrival at the registers is 250.2 ps at SS and 165.3 ps at FF as the models were written (run 2026-12-21_closure).
 
 ## Tools
 
