@@ -72,4 +72,27 @@ The skew is the east-west split of 2026-12-21_first_signoff.rst, section 3: the 
 4. Sign-off
 -----------
 
-SIGNOFF_VERDICT
+``signoff run signoff/tunny_oce.toml -D build=build/flow2 -j 8 --record`` at commit b14811d took about 22 minutes (drc alone 15) and ended:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 24 pins over; worst _57850_/B2 0.4455 ns (at most 0.32)
+   OPEN  slack        44 of 48 items passed
+           fail output_hold/shift/FF: -0.033613 ns, u_ring_node.ring_out_valid_q$_SDFF_PN0_/QN to ring_out_valid; 18 of 117 endpoints miss
+           fail hold/shift/FF: -0.002738 ns, scan_in[7] to u_buf2.read_data[42]$_DFFE_PP_/SI; 1 of 24090 endpoints miss
+   OPEN  clocks       12 of 13 items passed
+           fail port_skew/func/SS/clk: 0.051157 ns (at most 0.05), u_buf2.read_data[42]$_DFFE_PP_/CLK at 0.3252, mean 0.2741
+   OPEN  sdc          19 of 21 items passed
+           fail input_delay/func: scan_in[0], ... : [0, 0] ns against the mean clock arrival at SS (max above 0)
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN tunny_oce (not signed off): 24 passed; open: slack, clocks, electrical, sdc
+
+Every failing item is on signoff/pending. Setup slack is +36.3 ps at SS, functional hold is met at SS, TT and FF, and power is 73.3 mW on the workload at the typical corner (estimate). The checks placement, macros, grid, routing, lvs, drc, equiv, rtl, structure, crossings, gatesim, power, ir, bench, coverage, mutants, corners, parasitics, constrained, exceptions and goals passed. runs/signoff.csv holds the 26 recorded figures.
+
+The sdc failure on the scan ports is against the budget of [0, 0] ns that the sign-off configuration gives them in functional mode, and its cause is not yet known. Before that entry the check reported that no budget was given. Holding scan_in by case analysis in functional mode was considered, which would also take the head of chain 7 out of the port registers, but it changes the flow's constraints and so the placement, and it was not run.
+
+5. Next
+-------
+
+The ECO stage must route without the DRT-1231 stop, so that the slew and hold repairs reach the database: route in a fresh session after the failure, or recompute the access points of the changed cells' neighbours. The ring outputs need delay ahead of their port buffers in shift mode. The east channel of the clock tree needs a trunk of its own. The scan ports need 1 ps in the SDC or the case analysis above, both of which change the flow's constraints.

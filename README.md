@@ -14,7 +14,7 @@ The picture is the final routed design of run 2026-12-21_closure: the syndrome b
 
 ## Status
 
-The design is **not signed off**. The whole `signoff` run on the routed GDS ends SIGNOFF_VERDICT_LINE, and the project's clock skew check fails. Every miss stands in signoff/pending with its figure and cause, and runs/signoff.csv holds the recorded figures. The figures below come from commit COMMIT_ID and from the runs recorded in runs/.
+The design is **not signed off**. The whole `signoff` run on the routed GDS ends **SIGNOFF OPEN** (24 checks passed; slack, clocks, electrical and sdc open, with every failing item listed), and the project's clock skew check fails. Every miss stands in signoff/pending with its figure and cause, and runs/signoff.csv holds the recorded figures. The figures below come from commit b14811d and from the runs recorded in runs/.
 
 The RTL was frozen at commit 805e063. After the freeze it changed twice, each time for the fanout report of a routed run: the column issue's group and retry selects (commit 160420a) and the SRAM ownership copies (commit f93ad4a) drove 32 functional loads and the next flop's scan input. Tunny-OCE is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply.
 
