@@ -26,7 +26,7 @@ Table 1 gives each target against its measured figure.
 | Hold, functional mode | slack >= 0 at SS and FF | met at SS, TT and FF | `signoff run`, run 2026-12-21_closure |
 | Hold, shift mode | slack >= 0 | -33.6 ps at FF on the ring outputs, -2.7 ps at scan_in[7] (open) | `signoff run`, run 2026-12-21_closure |
 | Slew | Liberty's 320 ps | 24 pins over at SS, worst 445.5 ps (open) | `signoff run`, run 2026-12-21_closure |
-| Cells | about 48,000 (sign-off ceiling 96,000) | 55,904 at synthesis; 67,995 placed with the clock tree and hold buffers | run 2026-12-21_closure |
+| Cells | about 48,000 (sign-off ceiling 96,000) | 55,896 at synthesis as sign-off counts them; 67,995 routed, with the clock tree and hold buffers | run 2026-12-21_closure |
 | Lanes | 1, 2 or 4, nearest 48,000 cells | 2 | run 2026-12-20_synth_lanes |
 | Decode latency, 0 to 4 erasures | at most 16, all equal | 11 for each | bench, `signoff run` |
 | Decode pass | 4,096 / LANES cycles | 2,048 at LANES 2; 4,096 and 1,024 at LANES 1 and 4 | bench; tests/run_lanes.sh |
