@@ -11,7 +11,7 @@ This run rebuilt the design from synthesis to GDS in its own folder (``make BUIL
 1. Stages
 ---------
 
-Synthesis gave 55,904 cells. The scan netlist has 8,760 um2 of cells, which with 15,401 um2 of SRAMs at 53% sized the core to 231.98 x 196.56 um (die 236.30 x 200.88 um). Table 1 gives the figures by stage, each from the stage's own report on its own parasitics.
+Synthesis gave 55,904 cells by its own report, which sign-off counts as 55,896. The scan netlist has 8,760 um2 of cells, which with 15,401 um2 of SRAMs at 53% sized the core to 231.98 x 196.56 um (die 236.30 x 200.88 um). Table 1 gives the figures by stage, each from the stage's own report on its own parasitics.
 
 .. table:: Table 1  Figures by stage
    :align: left
