@@ -14,7 +14,7 @@ The picture is the final routed design of run 2026-12-21_closure: the syndrome b
 
 ## Status
 
-The design is **not signed off**. The whole `signoff` run on the routed GDS ends **SIGNOFF OPEN** (24 checks passed; slack, clocks, electrical and sdc open, with every failing item listed), and the project's clock skew check fails. Every miss stands in signoff/pending with its figure and cause, and runs/signoff.csv holds the recorded figures. The figures below come from commit b14811d and from the runs recorded in runs/.
+The design is **not signed off**. The whole `signoff` run on the routed GDS ends **SIGNOFF OPEN** (24 checks passed; slack, clocks, electrical and sdc open, with every failing item listed), and the project's clock skew check fails. Every miss stands in signoff/pending with its figure and cause, and runs/signoff.csv holds the recorded figures. The figures below come from commit b14811d and from the runs recorded in runs/. The recorded design was built stage by stage from synthesis with `make BUILD=build/flow2 finish`; `make signoff` has not yet been run from a clean checkout.
 
 The RTL was frozen at commit 805e063. After the freeze it changed twice, each time for the fanout report of a routed run: the column issue's group and retry selects (commit 160420a) and the SRAM ownership copies (commit f93ad4a) drove 32 functional loads and the next flop's scan input. Tunny-OCE is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply.
 
@@ -45,7 +45,7 @@ Table 1 gives each target against its measured figure.
 | Coverage | 90% of lines and branches | 100% and 99.50% | `signoff run` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `signoff run` |
 
-Closed: the specification, the reference model, the RTL and its testbench, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup at SS and functional hold at every corner, insertion delay, register fanout, the SLVT share, the scan chains and their shift simulation, the four-state reset check on the final netlist, and the hand-off views. Open, each in signoff/pending: clock skew (108.7 ps against 80), one port register 1.2 ps outside sign-off's window, 24 slew violations, and shift-mode hold at the ring outputs and at scan_in[7]. The last three are left because the ECO stage's router stopped on a pin without an access point and then ended with 186 markers, so the ECO's repairs are not in the final database (run 2026-12-21_closure).
+Closed: the specification, the reference model, the RTL and its testbench, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup at SS and functional hold at every corner, insertion delay, register fanout, the SLVT share, the scan chains and their shift simulation, the four-state reset check on the final netlist, and the hand-off views. Open, each in signoff/pending: clock skew (108.7 ps against 80), one port register 1.2 ps outside sign-off's window, the scan ports' functional budget in the sdc check, 24 slew violations, and shift-mode hold at the ring outputs and at scan_in[7]. The slew and hold misses are left because the ECO stage's router stopped on a pin without an access point and then ended with 186 markers, so the ECO's repairs are not in the final database (run 2026-12-21_closure).
 
 ## Hand-off
 
