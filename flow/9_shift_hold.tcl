@@ -12,6 +12,14 @@ source [file join [file dirname [info script]] backend_settings.tcl]
 open_stage $build_dir/9_cts_func.odb
 set ::clock_tree_built 1
 read_constraints constraints/shift.sdc
+
+# With scan_en held at 1 by case analysis, OpenSTA leaves the scan
+# inputs of the chain heads behind clock gates untimed, while sign-off
+# times them (scan_in[2] missed by 32.7 ps at SS). The case analysis is
+# lifted here, and scan_en, a constant in each mode, is not timed.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 

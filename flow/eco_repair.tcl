@@ -40,6 +40,15 @@ utl::info FLW 143 "$estimated unrouted nets estimated from placement"
 # budgets take the register whose clock arrives nearest the mean
 read_constraints constraints/$mode.sdc
 
+# With scan_en held at 1 by case analysis, OpenSTA leaves the scan
+# inputs of the chain heads behind clock gates untimed, while sign-off
+# times them. In shift mode the case analysis is lifted, and scan_en,
+# a constant in each mode, is not timed.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------
 # Misses
 # ----------------------------------------------------------------------
