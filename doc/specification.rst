@@ -375,11 +375,11 @@ The floorplan decides the shape of the tree. Two channels, 12.22 um wide in the 
 4. Each clock gate whose registers arrive more than 12 ps from the mean of all registers is fed from one level higher when late, or gets a buffer ahead of its clock pin when early, in up to three passes.
 5. The ring tree gets BUFx4 buffers at its root until its mean arrival meets the core's. In shift mode one tester clock drives both clock ports and every port budget counts from the mean of all registers, so a short ring tree would miss output hold at the ring ports. In func mode the ring ports count from the ring tree's own mean.
 
-Setup and hold are then repaired on the propagated tree, with a hold margin of 10 ps in functional mode. Shift mode is repaired in a session of its own, in which the port paths are held 40 ps early.
+Setup and hold are then repaired on the propagated tree, with a hold margin of 10 ps in functional mode. Shift mode is repaired in a session of its own, in which the port paths are held 40 ps early. In that session the case analysis on scan_en is lifted and scan_en is not timed, because with scan_en held at 1 OpenSTA leaves the scan inputs of the flops behind clock gates untimed, while sign-off times them. scan_en is a constant in each mode, so its own paths have no check in either.
 
-Placement estimates put the channel trees and the SRAM clocks 15 to 33 ps later against the rest of the tree than extraction does. The ECO stage therefore balances the tree once more on the extracted routed design, in its first round only: each channel feed, clock gate and SRAM clock buffer that leads the mean of all registers gets as many BUFx16f buffers ahead of it as its lead holds buffer delays of 18 ps, rounded to the nearest. The final design has 68.5 ps of skew. The runs that set these steps are recorded in 2026-12-20_clock_tree, 2026-12-21_first_signoff, 2026-12-21_designed_tree, 2026-12-21_clean_rehearsal, 2026-12-21_clean_signoff and 2026-12-21_release_build.
+Placement estimates put the channel trees and the SRAM clocks 15 to 33 ps later against the rest of the tree than extraction does. The ECO stage therefore balances the tree once more on the extracted routed design, in its first round only: each channel feed, clock gate and SRAM clock buffer that leads the mean of all registers gets as many BUFx16f buffers ahead of it as its lead holds buffer delays of 18 ps, rounded to the nearest. The final design has 68.5 ps of skew. The runs that set these steps are recorded in 2026-12-20_clock_tree, 2026-12-21_first_signoff, 2026-12-21_designed_tree, 2026-12-21_clean_rehearsal, 2026-12-21_clean_signoff and 2026-12-21_clean_rebuild.
 
-The ECO stage then repairs the extracted design in two sessions, slew, setup and hold in func mode and hold in shift mode, each with a 10 ps hold margin, and routes every net again along its guides. A net that a repair changes loses its extracted parasitics and is estimated from placement, so the repair sees each split net at its new load. Shift mode is repaired here because its hold checks at the scan ports and between the two clock domains exist in no functional path, and its clock is the routed tree. The stage runs up to two rounds and stops at the first that finds nothing to repair (run 2026-12-21_eco_both_modes). With scan_en held at 1 by case analysis, the flow's OpenROAD sessions leave the scan inputs of three chain heads in gated domains unconstrained, so those heads are not repaired (Tunny-OCE Closure Note, section 5).
+The ECO stage then repairs the extracted design in two sessions, slew, setup and hold in func mode and hold in shift mode, each with a 10 ps hold margin, and routes every net again along its guides. A net that a repair changes loses its extracted parasitics and is estimated from placement, so the repair sees each split net at its new load. Shift mode is repaired here because its hold checks at the scan ports and between the two clock domains exist in no functional path, and its clock is the routed tree. The stage runs up to two rounds and stops at the first that finds nothing to repair (run 2026-12-21_eco_both_modes). The shift session lifts the case analysis on scan_en as the clock stage does, so it times the scan inputs behind the clock gates. Before this, three chain heads in gated domains were never repaired and missed shift hold by 32.7 ps at SS (run 2026-12-21_clean_rebuild).
 
 9 Power grid and IR drop
 ========================
