@@ -155,12 +155,12 @@ The scripts, records, reports and layout pictures of the first whole sign-off ru
      - The skew target is missed by 29 ps. The tree is the tool's own, moved and copied afterwards, and the east channel's registers and SRAM clock pins arrive 50 to 65 ps after the mean.
      - high
      - The channel registers get trees of their own, fed from the level of the tool's tree whose arrival matches; SRAM clock buffers sit at their pins and are fed higher only when that brings them closer to the mean; the clock gates are balanced against the mean (Tunny-OCE Specification, section 8.4). The floorplan was kept.
-     - runs 2026-12-21_designed_tree and 2026-12-21_clean_rehearsal, and scripts/check_clock.tcl on the final design of run 2026-12-21_clean_signoff: skew 68.1 ps, insertion 327.1 ps, port registers +28.2 ps (passed); sign-off's clocks check passed
+     - runs 2026-12-21_designed_tree and 2026-12-21_clean_rehearsal, and scripts/check_clock.tcl on the final design of run 2026-12-21_clean_signoff: skew 68.1 ps, insertion 327.1 ps, port registers +28.2 ps (passed); run 2026-12-21_one_commit_signoff: skew 74.1 ps, insertion 332.9 ps, port registers +27.7 ps (passed); sign-off's clocks check passed
    * - C2
      - The ECO stage writes the routed database through, because its router stopped on DRT-1231 and an in-session retry left 186 markers.
      - high
      - The ECO repairs on extracted parasitics in one session and routes in another. Routing only the changed nets stopped again on an untouched flop's pin, whose access the router had not computed, so the route takes every signal wire out and routes along the kept guides.
-     - run 2026-12-21_clean_rehearsal (changed nets alone, stopped); run 2026-12-21_clean_signoff: the route along the kept guides ended with 0 violations, but hold at FF was left at -7.8 ps on a scan hop whose split net the repair had timed on its old extracted load; runs 2026-12-21_eco_both_modes and 2026-12-21_clean_rebuild: with changed nets estimated again, functional hold met at every corner by sign-off (passed)
+     - run 2026-12-21_clean_rehearsal (changed nets alone, stopped); run 2026-12-21_clean_signoff: the route along the kept guides ended with 0 violations, but hold at FF was left at -7.8 ps on a scan hop whose split net the repair had timed on its old extracted load; runs 2026-12-21_eco_both_modes, 2026-12-21_clean_rebuild and 2026-12-21_one_commit_signoff: with changed nets estimated again, functional hold met at every corner by sign-off, +2.7 ps at FF in the last (passed)
    * - C3
      - 24 slew violations, worst 445.5 ps against 320 ps, survive to the routed design.
      - high
@@ -170,7 +170,7 @@ The scripts, records, reports and layout pictures of the first whole sign-off ru
      - Shift-mode hold fails at the ring outputs by 33.6 ps, because the ring tree arrives about 170 ps before the core's mean, from which the shift budgets count.
      - high
      - The ring tree is built to the core's insertion delay with buffers at its root.
-     - sign-off on run 2026-12-21_clean_signoff: the ring outputs meet shift-mode hold (passed); run 2026-12-21_clean_rebuild: the ECO repairs shift mode, but shift-mode hold still misses by 32.7 ps at three scan_in chain heads behind clock gates, whose scan inputs the flow's sessions do not time with scan_en held at 1 (open)
+     - sign-off on run 2026-12-21_clean_signoff: the ring outputs meet shift-mode hold (passed); run 2026-12-21_clean_rebuild: the ECO repairs shift mode, but shift-mode hold still misses by 32.7 ps at three scan_in chain heads behind clock gates, whose scan inputs the flow's sessions did not time with scan_en held at 1; run 2026-12-21_one_commit_signoff: with that case analysis lifted in both shift sessions, shift-mode hold met at every corner, +13.8 ps at SS, and SIGNOFF PASS (passed)
    * - C5
      - The scan ports' functional budget of [0, 0] ns fails the sdc check, and through scan_in[7] it makes the head of chain 7 a port register outside the 50 ps window.
      - medium
@@ -180,7 +180,7 @@ The scripts, records, reports and layout pictures of the first whole sign-off ru
      - The cells rose from 55,563 to 65,423 at the clock tree and to 67,995 after global route, with no account by class.
      - medium
      - scripts/cell_classes.tcl counts cells by the step that added them. Hold buffers dominated (9,095 after the tree), 2,107 of them on SRAM inputs while the SRAM clocks came late; with the SRAM clocks at or before the mean there were 5,191 and 546.
-     - runs 2026-12-21_clean_rehearsal and 2026-12-21_clean_signoff (cells 64,399 routed against 67,995); run 2026-12-21_clean_rebuild: 67,345 routed, of which 10,365 hold buffers, because the ECO's hold repair now sees the nets it splits at their estimated load
+     - runs 2026-12-21_clean_rehearsal and 2026-12-21_clean_signoff (cells 64,399 routed against 67,995); run 2026-12-21_clean_rebuild: 67,345 routed, of which 10,365 hold buffers, because the ECO's hold repair now sees the nets it splits at their estimated load; run 2026-12-21_one_commit_signoff: 67,702 routed, of which 10,562 hold buffers, 809 clock tree cells, 3,613 slew buffers and 212 port buffers
    * - C7
      - The README says LANES 2 is nearest 48,000 cells, which holds only without buffers and ties.
      - low

@@ -7,7 +7,7 @@
 Tunny-OCE Integration Notes
 ===========================
 
-Tunny-OCE is delivered as one hard macro, tunny_oce, built flat on ASAP7 with its eight SRAMs inside. These notes give what the SoC needs to place, supply, clock, constrain and test it. Figures come from run 2026-12-21_clean_rebuild, built by ``make signoff`` from a clean checkout (stages 1 to 11 at commit 25f779a, the ECO stage and the views at 34238eb). That design is not signed off: it misses shift-mode hold by 32.7 ps at three scan_in chain heads (Tunny-OCE Closure Note, section 1). Figures that rest on the typical-only SRAM views are estimates (section 9).
+Tunny-OCE is delivered as one hard macro, tunny_oce, built flat on ASAP7 with its eight SRAMs inside. These notes give what the SoC needs to place, supply, clock, constrain and test it. Figures come from run 2026-12-21_one_commit_signoff, built by ``make signoff`` from a clean checkout at commit 17d8c20, which the sign-off command passed (Tunny-OCE Closure Note, section 1). Figures that rest on the typical-only SRAM views are estimates (section 9).
 
 1 Outline and pins
 ==================
@@ -47,8 +47,8 @@ clk runs at 1.0 GHz and ring_clk at 100 MHz, asynchronous to each other in func 
    ========  =====================  ====================  ====================================
    Clock     Mean arrival at SS     Mean arrival at FF    Spread at SS
    ========  =====================  ====================  ====================================
-   clk       261.5 ps               168.2 ps              68.5 ps
-   ring_clk  about 16 ps after clk  about 3 ps after clk  6.8 ps, run 2026-12-21_clean_signoff
+   clk       261.3 ps               168.1 ps              74.1 ps
+   ring_clk  about 14 ps after clk  about 2 ps after clk  6.8 ps, run 2026-12-21_clean_signoff
    ========  =====================  ====================  ====================================
 
 The ring tree is built to the core's insertion delay, so that one tester clock can drive both clock pins in shift mode.
@@ -118,27 +118,27 @@ The timing models are written without the block's assumed input driver, because 
    ================  ======  ============  ===========  ===========  ==========
    Port              Corner  Setup, model  Setup, flat  Hold, model  Hold, flat
    ================  ======  ============  ===========  ===========  ==========
-   s_axis_tvalid     SS      564.3         540.8        -195.1       -213.2
-   s_axis_tvalid     FF      582.6         568.2        -125.9       -137.9
-   s_axis_tdata[0]   SS      633.1         613.1        -147.9       -168.7
-   s_axis_tdata[0]   FF      626.9         614.9        -108.0       -120.6
-   s_axis_tready     SS      28.3          -0.8         564.4        462.2
-   s_axis_tready     FF      271.5         254.7        326.8        273.3
-   m_axis_tready     SS      466.7         436.2        -127.5       -150.6
-   m_axis_tready     FF      544.4         527.0        -113.1       -127.2
-   m_axis_tdata[0]   SS      140.7         117.4        455.3        407.3
-   m_axis_tdata[0]   FF      328.5         314.6        271.5        244.2
-   ring_in_data[0]   SS      5385.9        5352.2       -183.6       -204.7
-   ring_in_data[0]   FF      5476.0        5457.7       -121.1       -133.4
-   ring_out_data[0]  SS      5044.0        5020.9       453.6        418.1
-   ring_out_data[0]  FF      5243.5        5230.4       256.0        236.6
-   irq               SS      5029.0        5004.3       466.6        419.1
-   irq               FF      5235.9        5221.7       263.2        239.3
-   scan_out[0]       SS      70.6          43.8         515.7        470.7
-   scan_out[0]       FF      290.2         274.4        303.0        277.0
+   s_axis_tvalid     SS      525.4         500.2        -130.2       -151.3
+   s_axis_tvalid     FF      571.5         556.7        -102.8       -115.7
+   s_axis_tdata[0]   SS      621.6         601.0        -132.5       -154.0
+   s_axis_tdata[0]   FF      622.7         610.5        -104.3       -117.1
+   s_axis_tready     SS      18.5          -11.1        572.3        460.7
+   s_axis_tready     FF      266.4         249.2        332.4        271.9
+   m_axis_tready     SS      474.6         444.6        -122.3       -145.6
+   m_axis_tready     FF      548.4         531.1        -100.0       -114.9
+   m_axis_tdata[0]   SS      138.0         114.6        457.4        409.1
+   m_axis_tdata[0]   FF      327.5         313.5        272.5        245.2
+   ring_in_data[0]   SS      5384.8        5351.3       -181.8       -202.9
+   ring_in_data[0]   FF      5475.0        5456.9       -119.9       -132.2
+   ring_out_data[0]  SS      5044.2        5021.0       453.7        418.3
+   ring_out_data[0]  FF      5244.0        5230.9       255.6        236.1
+   irq               SS      5032.6        5008.1       463.3        417.2
+   irq               FF      5238.2        5224.2       260.8        237.5
+   scan_out[0]       SS      69.4          42.5         516.9        471.8
+   scan_out[0]       FF      289.6         273.7        303.7        277.6
    ================  ======  ============  ===========  ===========  ==========
 
-Both views count the budgets from the clock pins here, not from the mean arrival at the registers as the block's constraints do, so the inputs show negative hold and s_axis_tready a small setup miss at SS in both views alike. The model is optimistic against flat timing by 12 to 34 ps on every setup path and by 12 to 23 ps on input hold. On output hold it is 19 to 102 ps optimistic (s_axis_tready at SS), so the SoC should not take output hold from the model alone. Flat timing of the SoC with this netlist and SPEF is the reference.
+Both views count the budgets from the clock pins here, not from the mean arrival at the registers as the block's constraints do, so the inputs show negative hold and s_axis_tready misses setup at SS by 11.1 ps in flat timing. Under the block's own constraints sign-off meets every port path. The model is optimistic against flat timing by 12 to 34 ps on every setup path and by 12 to 23 ps on input hold. On output hold it is 20 to 112 ps optimistic (s_axis_tready at SS), so the SoC should not take output hold from the model alone. Flat timing of the SoC with this netlist and SPEF is the reference.
 
 8 Rebuilding
 ============
@@ -146,6 +146,6 @@ Both views count the budgets from the clock pins here, not from the mean arrival
 The views are rebuilt from a clean checkout with ``make signoff`` (synthesis to GDS, the views, the sign-off command and the project's own checks), or with ``make finish views`` for the views alone. The flow reads the ASAP7 platform of OpenROAD-flow-scripts from $FLOW_HOME and pins its thread count with THREADS (8 for the recorded runs), because the placer's results depend on it.
 
 9 Estimates
-==================================================================================================================================================================================================================================================================================================================================================================
+===========
 
-The SRAMs are the kit's fakeram macros. Their timing views are typical-only, so both corners take the same view with a 10% derate, and their power is taken as 3 mW for each 256x128 and 5 mW for each 256x256. SRAM setup and hold margins, the block's power (73.6 mW) and its static IR drop (7.9 mV, 1.12%, on the worse rail) rest on them and are estimates.
+The SRAMs are the kit's fakeram macros. Their timing views are typical-only, so both corners take the same view with a 10% derate, and their power is taken as 3 mW for each 256x128 and 5 mW for each 256x256. SRAM setup and hold margins, the block's power (73.7 mW) and its static IR drop (7.9 mV, 1.12%, on the worse rail) rest on them and are estimates.

@@ -377,7 +377,7 @@ The floorplan decides the shape of the tree. Two channels, 12.22 um wide in the 
 
 Setup and hold are then repaired on the propagated tree, with a hold margin of 10 ps in functional mode. Shift mode is repaired in a session of its own, in which the port paths are held 40 ps early. In that session the case analysis on scan_en is lifted and scan_en is not timed, because with scan_en held at 1 OpenSTA leaves the scan inputs of the flops behind clock gates untimed, while sign-off times them. scan_en is a constant in each mode, so its own paths have no check in either.
 
-Placement estimates put the channel trees and the SRAM clocks 15 to 33 ps later against the rest of the tree than extraction does. The ECO stage therefore balances the tree once more on the extracted routed design, in its first round only: each channel feed, clock gate and SRAM clock buffer that leads the mean of all registers gets as many BUFx16f buffers ahead of it as its lead holds buffer delays of 18 ps, rounded to the nearest. The final design has 68.5 ps of skew. The runs that set these steps are recorded in 2026-12-20_clock_tree, 2026-12-21_first_signoff, 2026-12-21_designed_tree, 2026-12-21_clean_rehearsal, 2026-12-21_clean_signoff and 2026-12-21_clean_rebuild.
+Placement estimates put the channel trees and the SRAM clocks 15 to 33 ps later against the rest of the tree than extraction does. The ECO stage therefore balances the tree once more on the extracted routed design, in its first round only: each channel feed, clock gate and SRAM clock buffer that leads the mean of all registers gets as many BUFx16f buffers ahead of it as its lead holds buffer delays of 18 ps, rounded to the nearest. The signed-off design has 74.1 ps of skew and 332.9 ps of insertion delay (run 2026-12-21_one_commit_signoff). The runs that set these steps are recorded in 2026-12-20_clock_tree, 2026-12-21_first_signoff, 2026-12-21_designed_tree, 2026-12-21_clean_rehearsal, 2026-12-21_clean_signoff and 2026-12-21_clean_rebuild.
 
 The ECO stage then repairs the extracted design in two sessions, slew, setup and hold in func mode and hold in shift mode, each with a 10 ps hold margin, and routes every net again along its guides. A net that a repair changes loses its extracted parasitics and is estimated from placement, so the repair sees each split net at its new load. Shift mode is repaired here because its hold checks at the scan ports and between the two clock domains exist in no functional path, and its clock is the routed tree. The stage runs up to two rounds and stops at the first that finds nothing to repair (run 2026-12-21_eco_both_modes). The shift session lifts the case analysis on scan_en as the clock stage does, so it times the scan inputs behind the clock gates. Before this, three chain heads in gated domains were never repaired and missed shift hold by 32.7 ps at SS (run 2026-12-21_clean_rebuild).
 
@@ -388,7 +388,7 @@ The supplies are VDD and VSS. The grid has M1 and M2 followpins along the rows, 
 
 Static IR drop must stay within 3% of 0.63 V, which is 18.9 mV, on each rail. Tunny-OCE is one flat level, so the whole limit belongs to it and is not shared out between levels. Each 256x128 is taken at 3 mW and each 256x256 at 5 mW, 30 mW in all or about 48 mA at 0.63 V, drawn through the M5 straps along the two stacks. The logic's power comes from the activity of the sustained workload run of the testbench.
 
-Sign-off measured power and static IR drop on the final design of run 2026-12-21_clean_rebuild, with the activity of the workload run on the final netlist, at its typical corner and with each supply fed over its M9 pins. Both are estimates, because the SRAM power is the figure given above. Table 12 gives the result.
+Sign-off measured power and static IR drop on the final design of run 2026-12-21_one_commit_signoff, with the activity of the workload run on the final netlist, at its typical corner and with each supply fed over its M9 pins. Both are estimates, because the SRAM power is the figure given above. Table 12 gives the result.
 
 .. table:: Table 12  Power and static IR drop
    :align: left
@@ -396,7 +396,7 @@ Sign-off measured power and static IR drop on the final design of run 2026-12-21
    ==============  ===================  =================================
    Figure          Measured             Limit
    ==============  ===================  =================================
-   Power           73.6 mW              none
+   Power           73.7 mW              none
    Worst drop      7.9 mV, 1.12%        3% of the supply
    ==============  ===================  =================================
 
@@ -408,30 +408,30 @@ Table 13 gives the main sizes and margins, as planned and as measured on 2026-12
 .. table:: Table 13  Sizes and margins
    :align: left
 
-   ==================  ===============================================  =======================================================================  ===========================================  ============================
+   ==================  ===============================================  =======================================================================  ===========================================  =============================
    Item                Plan                                             Basis of the plan                                                        Measured                                     Run or script
-   ==================  ===============================================  =======================================================================  ===========================================  ============================
+   ==================  ===============================================  =======================================================================  ===========================================  =============================
    LANES               2                                                nearest 48,000 cells                                                     2                                            2026-12-20_synth_lanes
-   Cells               about 48,000 at LANES 2, about 60% in the lanes  each lane about 60 GF multipliers, 4 inversions and 1,500 pipeline bits  55,904 at synthesis, 67,345 routed           2026-12-21_clean_rebuild
-   Standard-cell area  about 6,500 um2 with scan                        10,000 scan flops at 0.37 um2 and 38,000 gates at 0.07 um2               8,760 um2 with scan flops, 9,839 um2 routed  2026-12-21_clean_rebuild
-   Core area           about 41,300 um2                                 section 8.1                                                              45,599 um2, 231.98 x 196.56 um               2026-12-21_clean_rebuild
-   Utilization         53% at the start                                 specification                                                            52.8% after global placement                 2026-12-21_clean_rebuild
-   Logic per stage     about 840 ps at SS                               (1,000 - 30 - 60 - 25) / 1.05                                            worst setup slack +34.1 ps, extracted        2026-12-21_clean_rebuild
+   Cells               about 48,000 at LANES 2, about 60% in the lanes  each lane about 60 GF multipliers, 4 inversions and 1,500 pipeline bits  55,904 at synthesis, 67,702 routed           2026-12-21_one_commit_signoff
+   Standard-cell area  about 6,500 um2 with scan                        10,000 scan flops at 0.37 um2 and 38,000 gates at 0.07 um2               8,760 um2 with scan flops, 9,875 um2 routed  2026-12-21_one_commit_signoff
+   Core area           about 41,300 um2                                 section 8.1                                                              45,599 um2, 231.98 x 196.56 um               2026-12-21_one_commit_signoff
+   Utilization         53% at the start                                 specification                                                            52.8% after global placement                 2026-12-21_one_commit_signoff
+   Logic per stage     about 840 ps at SS                               (1,000 - 30 - 60 - 25) / 1.05                                            worst setup slack +55.3 ps, extracted        2026-12-21_one_commit_signoff
    GF multiply         250 to 300 ps at SS, LVT                         AND plane, 4-level XOR tree, 2-level reduction                           not measured on its own
    SRAM read           about 250 ps, estimate                           220 ps with the 10% derate of a typical-only view                        read path slack +564.6 ps, estimate          2026-12-20_placed
-   SRAM hold           1,488 inputs at 50 ps at FF, estimate            2 to 5 hold buffers each, 3,000 to 7,400 cells                           met at FF on every SRAM input, estimate      2026-12-21_clean_rebuild
+   SRAM hold           1,488 inputs at 50 ps at FF, estimate            2 to 5 hold buffers each, 3,000 to 7,400 cells                           met at FF on every SRAM input, estimate      2026-12-21_one_commit_signoff
    Stream input path   about 440 ps                                     (1,000 - 450 - 30 - 25 - 30) / 1.05                                      slack +152.2 ps                              2026-12-20_placed
    Stream output path  about 455 ps                                     (1,000 - 400 - 30 - 60 - 30) / 1.05                                      slack +250.6 ps                              2026-12-20_placed
-   Insertion delay     at most 350 ps at SS                             specification                                                            328.5 ps                                     scripts/check_clock.tcl
-   Skew                at most 80 ps                                    specification                                                            68.5 ps                                      scripts/check_clock.tcl
+   Insertion delay     at most 350 ps at SS                             specification                                                            332.9 ps                                     scripts/check_clock.tcl
+   Skew                at most 80 ps                                    specification                                                            74.1 ps                                      scripts/check_clock.tcl
    Fanout              at most 32 loads per register                    counted through buffers and inverters                                    29 on the routed design                      scripts/check_fanout.tcl
    SLVT                at most 25% of cells                             the SoC's leakage budget                                                 no SLVT cell                                 scripts/check_vt.tcl
    Column latency      11 of at most 16 edges                           section 5                                                                11 for 0 to 4 erasures                       test=decode
-   ==================  ===============================================  =======================================================================  ===========================================  ============================
+   ==================  ===============================================  =======================================================================  ===========================================  =============================
 
 The first synthesis settled the lane count (run 2026-12-20_synth_lanes). LANES = 2 gave 55,082 cells, of which 4,185 were buffers and ties, and LANES = 1 gave 45,467 cells, of which 42,057 were logic cells. Sign-off counts the planned size with buffers and ties aside. On that count LANES = 2 lies 2,897 cells above 48,000 and LANES = 1 lies 5,943 below, so LANES stays 2. Each lane adds about 9,600 cells, and LANES = 4 was not synthesized.
 
-The placed figures were taken after repair at SS with ideal clocks, placement parasitics, 5% derate on cells and nets and 10% on the SRAMs. The figures of run 2026-12-21_clean_rebuild are the routed design's, with extracted parasitics, from sign-off or from the project's scripts as named.
+The placed figures were taken after repair at SS with ideal clocks, placement parasitics, 5% derate on cells and nets and 10% on the SRAMs. The figures of run 2026-12-21_one_commit_signoff are the routed design's, with extracted parasitics, from sign-off or from the project's scripts as named.
 
 The logic between two registers may take about 840 ps at SS. The 1,000 ps period loses 30 ps of setup uncertainty, about 60 ps of clock-to-output and 25 ps of setup, and the rest is divided by 1.05 for the 5% derate. Skew is not in this figure. The stages inside a lane are local and see little of it. The bank bus from the capture register to the lane input register (E1 to E2) spans the die, and with the full 80 ps of skew against it, about 760 ps remain for the wire and its repeaters. A GF(2^8) multiplier takes 250 to 300 ps with LVT cells, so a lane stage with one level of multiplication and its XOR sum leaves room for the wire and for the fanout of the slot constants.
 
@@ -532,7 +532,7 @@ An abort of Output that is accepted while the next sector's beat 0 waits in the 
 11.4 Project scripts
 --------------------
 
-Table 18 gives the project's own checks. The results on the final design are from run 2026-12-21_clean_rebuild, and each damaged input was made by the check's fault target of the Makefile, on the final design of run 2026-12-21_clean_signoff or, for the floorplan, on the placed design. The read-back of the views failed on a copy of the views whose LEF had lost the irq pin. The fanout check failed on real designs, which section 10 describes.
+Table 18 gives the project's own checks. The results on the final design are from run 2026-12-21_one_commit_signoff, and each damaged input was made by the check's fault target of the Makefile on the final design of the same run or, for the floorplan, on its placed design. The read-back of the views failed on a copy of the views whose LEF had lost the irq pin. The fanout check failed on real designs, which section 10 describes.
 
 .. table:: Table 18  Project scripts
    :align: left
@@ -545,7 +545,7 @@ Table 18 gives the project's own checks. The results on the final design are fro
    tests/run_lanes.sh           lane bench for 0 to 4 erasures, and Decode at LANES 1, 2 and 4                     4 passed, lane latency 9 edges, Decode issue 4,096, 2,048 and 1,024 cycles
    scripts/check_floorplan.tcl  floorplan and scan targets on the placed design                                    9 passed, utilization 52.8%, aspect 1.18                                    failed with u_sb0 turned R0
    scripts/check_fanout.tcl     loads of every register through buffers and inverters                              passed, 29 loads at most                                                    failed on runs 2026-12-20_placed and _frozen_route
-   scripts/check_clock.tcl      insertion delay, skew and port registers at SS and FF                              insertion 328.5 ps, skew 68.5 ps, port registers +28.2 ps, all passed       failed with four delay cells ahead of one clock pin
+   scripts/check_clock.tcl      insertion delay, skew and port registers at SS and FF                              insertion 332.9 ps, skew 74.1 ps, port registers +27.7 ps, all passed       failed with four delay cells ahead of one clock pin
    scripts/check_vt.tcl         SLVT share                                                                         0% passed                                                                   failed with a third of the cells turned SLVT
    scripts/check_scan.tcl       chains, balance, lockups, synchronizer ends, scan enable                           5 passed, 8 chains of 1,412 flops                                           failed with the first lockup latch taken out
    scripts/check_layers.tcl     signal and supply layers                                                           2 passed, signals to M7                                                     failed with a signal wire on M8
@@ -558,4 +558,4 @@ The four-state simulation found m_axis_tlast unknown after reset, and m_axis_tla
 11.5 Not yet run
 ----------------
 
-``make signoff`` has not yet run at one commit from synthesis to the own checks: the recorded run took stages 1 to 11 from commit 25f779a and the rest from commit 34238eb, which changed only the ECO stage's scripts (run 2026-12-21_clean_rebuild).
+``make signoff`` ran at one commit from an empty build folder to the own checks in run 2026-12-21_one_commit_signoff, at commit 17d8c20. Later commits change documents, run records and runs/signoff.csv only, and were not built again from an empty folder.

@@ -10,23 +10,25 @@ Tunny-OCE is the Reed-Solomon outer-code engine of a nearline hard-disk drive So
 
 ![Routed layout of tunny_oce](runs/routed.png)
 
-The picture is the final routed design of run 2026-12-21_clean_rebuild: the syndrome banks on the west edge, the buffer and flag SRAMs on the east edge, the two lanes and the column issue between them, stream pins on the north edge and ring and scan pins on the south edge. Wires are coloured by layer, M2 blue to M7 purple.
+The picture is the final routed design of run 2026-12-21_one_commit_signoff: the syndrome banks on the west edge, the buffer and flag SRAMs on the east edge, the two lanes and the column issue between them, stream pins on the north edge and ring and scan pins on the south edge. Wires are coloured by layer, M2 blue to M7 purple.
 
 ## Status
 
-The design is **not signed off**. `make signoff` rebuilt it from a clean checkout in run 2026-12-21_clean_rebuild: stages 1 to 11 at commit 25f779a from an empty build folder, then the ECO stage, the finish stage, the views, the sign-off command and the own checks at commit 34238eb in the same build, whose earlier stages' scripts and inputs are those of 25f779a. The sign-off command ends **SIGNOFF FAIL**: 27 checks passed, and slack failed on shift-mode hold alone, by 32.7 ps at SS at three scan_in chain heads that sit behind clock gates. Functional hold is met at every corner (+1.6 ps at FF). The shift miss stands in signoff/pending with its cause. Every project check passed. runs/signoff.csv holds the recorded figures of that run, and doc/closure.rst gives the figures against every target. A build at one commit from an empty folder has not been run, because the first try at 25f779a stopped in the ECO stage.
+The design is **signed off**. `make signoff` rebuilt it from a clean checkout at commit 17d8c20 with an empty build folder in run 2026-12-21_one_commit_signoff, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks, in 2 hours 42 minutes at 8 threads. The sign-off command ended **SIGNOFF PASS** (28 checks passed, six not applicable), every project check passed, and signoff/pending is empty. runs/signoff.csv holds the recorded figures of that run, and doc/closure.rst gives the figures against every target.
+
+This is **release 1.0**, commit b9ccee3, tagged v1.0. `signoff run signoff/tunny_oce.toml --release` on that run's build, with the checkout at v1.0, ended **SIGNOFF PASS** (29 checks passed, the comparison with runs/signoff.csv included). v1.0 differs from 17d8c20 only in runs/signoff.csv, which that run's `--record` wrote, and in the specification's text, so no input of the build changed. A `make signoff` from a clean checkout at v1.0 itself has not been run to completion.
 
 The RTL was frozen at commit 805e063. After the freeze it changed twice, each time for the fanout report of a routed run: the column issue's group and retry selects (commit 160420a) and the SRAM ownership copies (commit f93ad4a) drove 32 functional loads and the next flop's scan input. Tunny-OCE is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply.
 
-Table 1 gives each target against its measured figure, from run 2026-12-21_clean_rebuild unless another run is named.
+Table 1 gives each target against its measured figure, from run 2026-12-21_one_commit_signoff unless another run is named.
 
 | Target | Limit | Measured | Run or script |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, slack >= 0 | +34.1 ps, extracted parasitics, 5% OCV | `signoff run` |
-| Hold, functional mode | slack >= 0 at SS and FF | +12.1 ps at SS, +1.6 ps at FF | `signoff run` |
-| Hold, shift mode | slack >= 0 | -32.7 ps at SS, -28.2 ps at FF, three scan_in chain heads behind clock gates (open) | `signoff run` |
+| Core clock at SS, setup | 1.0 GHz, slack >= 0 | +55.3 ps, extracted parasitics, 5% OCV | `signoff run` |
+| Hold, functional mode | slack >= 0 at SS and FF | +13.8 ps at SS, +2.7 ps at FF | `signoff run` |
+| Hold, shift mode | slack >= 0 at SS and FF | +13.8 ps at SS, +2.7 ps at FF | `signoff run` |
 | Slew and capacitance | Liberty's limits | no violation | `signoff run` |
-| Cells | about 48,000 (sign-off ceiling 96,000) | 55,896 at synthesis as sign-off counts them; 67,345 routed, with the clock tree, hold and slew buffers | `signoff run` |
+| Cells | about 48,000 (sign-off ceiling 96,000) | 55,896 at synthesis as sign-off counts them; 67,702 routed, with the clock tree, hold and slew buffers | `signoff run` |
 | Lanes | 1, 2 or 4, nearest 48,000 cells | 2: without buffers and ties 50,897 cells at LANES 2 and 42,057 at LANES 1 (2 nearer); with them 55,082 and 45,467 (1 nearer) | run 2026-12-20_synth_lanes |
 | Decode latency, 0 to 4 erasures | at most 16, all equal | 11 for each | bench, `signoff run` |
 | Decode pass | 4,096 / LANES cycles | 2,048 at LANES 2; 4,096 and 1,024 at LANES 1 and 4 | bench; tests/run_lanes.sh |
@@ -35,18 +37,18 @@ Table 1 gives each target against its measured figure, from run 2026-12-21_clean
 | Starting utilization, aspect | 53%, at most 1.5 | 52.8%, 1.18 (core 231.98 x 196.56 um) | scripts/check_floorplan.tcl |
 | Die area | at most 47,500 um2 | 47,469 um2 (236.30 x 200.88 um) | `signoff run`, goals |
 | SLVT share | at most 25% of cells | 0% | scripts/check_vt.tcl |
-| Core insertion delay at SS | at most 350 ps | 328.5 ps | scripts/check_clock.tcl |
-| Core clock skew at SS | at most 80 ps | 68.5 ps | scripts/check_clock.tcl |
-| Port registers to mean arrival | within 30 ps | +28.2 ps at SS, +21.9 ps at FF | scripts/check_clock.tcl |
-| Port registers, sign-off's window | 50 ps on ASAP7 | 28.2 ps | `signoff run` |
-| Static IR drop per rail | at most 3% | 7.9 mV (1.12% of sign-off's typical supply), 73.6 mW, estimate | `signoff run` |
+| Core insertion delay at SS | at most 350 ps | 332.9 ps | scripts/check_clock.tcl |
+| Core clock skew at SS | at most 80 ps | 74.1 ps | scripts/check_clock.tcl |
+| Port registers to mean arrival | within 30 ps | +27.7 ps at SS, +21.6 ps at FF | scripts/check_clock.tcl |
+| Port registers, sign-off's window | 50 ps on ASAP7 | 27.7 ps | `signoff run` |
+| Static IR drop per rail | at most 3% | 7.9 mV (1.12% of sign-off's typical supply), 73.7 mW, estimate | `signoff run` |
 | Routing | signals M1 to M7, power M8 and M9, no marker | met, 0 markers; DRC and LVS passed | `signoff run`, scripts/check_layers.tcl |
 | Scan | 8 chains balanced within one flop | 8 chains of 1,412 flops, 2 lockup latches; shift simulation passed | scripts/check_scan.tcl, tests/scan_shift/run.sh |
 | Four-state reset | no control output unknown | 6 of 6 on the RTL and on the final netlist | tests/reset_xcheck/run.sh |
 | Coverage | 90% of lines and branches | 100% and 99.50% | `signoff run` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; the four survivors' unit rules are checked by tests/design_rules/run.sh | `signoff run` |
 
-Closed: the specification, the reference model, the RTL and its testbench, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets and the die area, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup at every corner, functional hold at every corner, the clock targets (insertion, skew, port registers), slew and capacitance, the scan ports' budgets, register fanout, the SLVT share, the scan chains, the four-state reset check and the hand-off views, each read back. Open, in signoff/pending: shift-mode hold at the three scan_in chain heads behind clock gates (-32.7 ps). With scan_en held at 1 the flow's OpenROAD sessions leave the scan inputs of these gated flops unconstrained, while sign-off times them, so no repair stage saw these paths (run 2026-12-21_clean_rebuild, section 4). Release 1.0 is not made, because its bars need a run with nothing open.
+Closed: the specification, the reference model, the RTL and its testbench, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets and the die area, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup and hold in both modes at every corner, the clock targets (insertion, skew, port registers), slew and capacitance, the scan ports' budgets, register fanout, the SLVT share, the scan chains, the four-state reset check and the hand-off views, each read back. Open: nothing in signoff/pending. Thin margins and what was not run are listed in doc/closure.rst, section 7. Hold at FF is met by 2.7 ps and skew by 5.9 ps. The power, the IR drop and every SRAM path rest on typical-only SRAM views and are estimates.
 
 ## Hand-off
 
