@@ -10,7 +10,7 @@ Tunny-OCE Closure Note
 1 Result
 ========
 
-Tunny-OCE is **signed off**. ``make signoff`` rebuilt it from a clean checkout at commit 17d8c20 with an empty build folder in run 2026-12-21_one_commit_signoff, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 28 checks passed and six not applicable (frozen, antenna, rebuilt, levels, faults, record), every own check passed, and signoff/pending is empty. This is release 1.0, commit b9ccee3 (tag v1.0). ``signoff run signoff/tunny_oce.toml --release`` on the same build, with the checkout at v1.0, ended SIGNOFF PASS with 29 checks passed, the comparison with runs/signoff.csv included. v1.0 differs from 17d8c20 only in runs/signoff.csv, which the run's ``--record`` wrote, and in the specification's text.
+Tunny-OCE is **signed off**. ``make signoff`` rebuilt it from a clean checkout at commit 17d8c20 with an empty build folder in run 2026-12-21_one_commit_signoff, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 28 checks passed and six not applicable (frozen, antenna, rebuilt, levels, faults, record), every own check passed, and signoff/pending is empty. This is release 1.0, commit b9ccee3 (tag v1.0). ``signoff run signoff/tunny_oce.toml --release`` on the same build, with the checkout at v1.0, ended SIGNOFF PASS with 29 checks passed, the comparison with runs/signoff.csv included. v1.0 differs from 17d8c20 only in runs/signoff.csv, which the run's ``--record`` wrote, and in the specification's text. ``make signoff`` from a fresh clone at v1.0 with an empty build folder rebuilt the release once, with SIGNOFF PASS, every own check passed and the same figures, so runs/signoff.csv stayed unchanged.
 
 2 Targets
 =========

@@ -558,4 +558,4 @@ The four-state simulation found m_axis_tlast unknown after reset, and m_axis_tla
 11.5 Not yet run
 ----------------
 
-``make signoff`` ran at one commit from an empty build folder to the own checks in run 2026-12-21_one_commit_signoff, at commit 17d8c20. Later commits change documents, run records and runs/signoff.csv only, and were not built again from an empty folder.
+``make signoff`` ran at one commit from an empty build folder to the own checks in run 2026-12-21_one_commit_signoff, at commit 17d8c20. Release 1.0 (commit b9ccee3, which adds the run's runs/signoff.csv) was rebuilt once from an empty folder with the same figures. Later commits change documents and run records only.

@@ -119,7 +119,12 @@ After the figures were committed as runs/signoff.csv (commit b9ccee3, tagged v1.
    PASS  record       28 of 28 items passed, 0 s
    SIGNOFF PASS tunny_oce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-b9ccee3 differs from 17d8c20 only in runs/signoff.csv and in the specification's text, so no input of the build changed. A ``make signoff`` from a clean checkout at b9ccee3 itself has not been run to completion.
+b9ccee3 differs from 17d8c20 only in runs/signoff.csv and in the specification's text, so no input of the build changed. The release was then rebuilt once by ``make signoff THREADS=8`` from a fresh clone at v1.0 with an empty build folder, in 2 hours 12 minutes. It ended as this run did, with every stage report, every sign-off figure and every own check's lines equal, and its ``--record`` left runs/signoff.csv unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS tunny_oce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own checks: all passed
 
 6. Weaknesses and what was not run
 ----------------------------------

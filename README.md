@@ -16,7 +16,7 @@ The picture is the final routed design of run 2026-12-21_one_commit_signoff: the
 
 The design is **signed off**. `make signoff` rebuilt it from a clean checkout at commit 17d8c20 with an empty build folder in run 2026-12-21_one_commit_signoff, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks, in 2 hours 42 minutes at 8 threads. The sign-off command ended **SIGNOFF PASS** (28 checks passed, six not applicable), every project check passed, and signoff/pending is empty. runs/signoff.csv holds the recorded figures of that run, and doc/closure.rst gives the figures against every target.
 
-This is **release 1.0**, commit b9ccee3, tagged v1.0. `signoff run signoff/tunny_oce.toml --release` on that run's build, with the checkout at v1.0, ended **SIGNOFF PASS** (29 checks passed, the comparison with runs/signoff.csv included). v1.0 differs from 17d8c20 only in runs/signoff.csv, which that run's `--record` wrote, and in the specification's text, so no input of the build changed. A `make signoff` from a clean checkout at v1.0 itself has not been run to completion.
+This is **release 1.0**, commit b9ccee3, tagged v1.0. `signoff run signoff/tunny_oce.toml --release` on that run's build, with the checkout at v1.0, ended **SIGNOFF PASS** (29 checks passed, the comparison with runs/signoff.csv included). v1.0 differs from 17d8c20 only in runs/signoff.csv, which that run's `--record` wrote, and in the specification's text, so no input of the build changed. The release was then rebuilt once by `make signoff` from a fresh clone at v1.0 with an empty build folder (2 hours 12 minutes at 8 threads): SIGNOFF PASS, every project check passed, and every figure of sign-off and of the own checks equal to the run above, so its --record left runs/signoff.csv unchanged.
 
 The RTL was frozen at commit 805e063. After the freeze it changed twice, each time for the fanout report of a routed run: the column issue's group and retry selects (commit 160420a) and the SRAM ownership copies (commit f93ad4a) drove 32 functional loads and the next flop's scan input. Tunny-OCE is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply.
 
