@@ -8,7 +8,7 @@ BACKEND_COMMON := $(BACKEND) flow/backend_common.tcl flow/extract_spef.tcl
 .PHONY: scan-stitch cts global-route detail-route eco finish gds \
         check-clock check-vt check-scan check-layers scan-shift reset-xcheck \
         check-clock-fault check-vt-fault check-scan-fault check-layers-fault scan-shift-fault \
-        backend-checks signoff views routed-picture
+        backend-checks signoff views read-views views-fault routed-picture
 
 # ======================================================================
 # Stages
@@ -96,7 +96,7 @@ scan-shift-fault: $(SCAN_NETLIST)
 
 # Every stage from the sources to GDS, the sign-off command and every
 # own check. A failure is listed and the rest still run.
-SIGNOFF_CHECKS := check-floorplan check-fanout check-clock check-vt check-scan check-layers scan-shift reset-xcheck
+SIGNOFF_CHECKS := check-floorplan check-fanout check-clock check-vt check-scan check-layers scan-shift reset-xcheck read-views
 
 backend-checks: $(FINAL)
 	@failed=0; summary=""; \
@@ -122,17 +122,36 @@ signoff: $(FINAL) views
 # Views for integration
 # ======================================================================
 
-# LEF, Liberty at SS and FF and the constraints of each mode as read,
-# each corner in a session of its own, then each view read back once.
-# GDS, netlist and SPEF are the final views above.
-views: $(FINAL) flow/14_views.tcl
+# LEF, the constraints of each mode as read with the clock arrival that
+# they count from, and Liberty at SS and FF from flat timing, each
+# corner in a session of its own. GDS, netlist and SPEF are the final
+# views above, and read-views reads every view back.
+views: $(FINAL) flow/14_views.tcl flow/14_timing_model.tcl
 	@mkdir -p $(BUILD)/logs
 	for view in func:slow func:fast shift:slow; do \
 	    VIEW_MODE=$${view%:*} VIEW_CORNER=$${view#*:} $(OPENROAD) flow/14_views.tcl 2>&1 \
 	        | tee $(BUILD)/logs/14_views_$${view/:/_}.log || exit 1; \
 	done
+	pids=""; for corner in slow fast; do \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/14_timing_model.tcl > $(BUILD)/logs/14_timing_model_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h 'FLW-0155\|ERROR' $(BUILD)/logs/14_timing_model_*.log; exit $$status
 	ls -l $(BUILD)/views $(FINAL)
-	bash scripts/read_views.sh $(BUILD) 2>&1 | tee $(BUILD)/logs/read_views.log
+
+read-views: $(FINAL)
+	bash scripts/read_views.sh $(BUILD)
+
+# The read-back on a copy of the views whose late SS model has one
+# output arc 10 ps early, which must fail on that arc.
+views-fault: $(FINAL)
+	@mkdir -p $(FAULT)/views_build/views
+	cp $(BUILD)/views/*.lib $(BUILD)/views/*.lef $(BUILD)/views/*.sdc $(FAULT)/views_build/views/
+	ln -sf $(abspath $(BUILD))/final.v $(abspath $(BUILD))/final.spef $(abspath $(BUILD))/final.gds $(FAULT)/views_build/
+	python3 scripts/damage_model.py $(BUILD)/views/tunny_oce_slow_max.lib $(FAULT)/views_build/views/tunny_oce_slow_max.lib
+	! bash scripts/read_views.sh $(FAULT)/views_build 2>&1 | tee $(FAULT)/read_views.log
+	grep -q '^FAIL m_axis_tdata\[0\] setup' $(FAULT)/read_views.log
 
 # ======================================================================
 # Picture

@@ -133,7 +133,10 @@ result skew $problems [format "%.1f ps, SRAM clock pins %.1f to %.1f ps" $skew \
 # ----------------------------------------------------------------------
 
 # The port budgets count from the mean arrival over the registers, each
-# taken midway between its early and late latency, at every corner.
+# taken midway between its early and late latency, at every corner. The
+# mean is the one the constraints use: over every register and latch of
+# clk, clock gates and SRAMs aside, with the constraints' driver on the
+# clock port.
 set inputs  [get_ports -filter "direction == input" $stream_ports]
 set outputs [get_ports -filter "direction == output" $stream_ports]
 set port_registers [dict create]
@@ -149,6 +152,21 @@ foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
         dict set port_registers [get_full_name $pin] $pin
     }
 }
+# Sign-off and the views read the constraints one corner a session, so
+# each corner's budgets reference the register nearest that corner's
+# mean, with ties taken by name as the constraints take them.
+proc reference_register {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [dict get $means $corner]
+    set ranked {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $clock $corner]} continue
+        lappend ranked [list [expr {abs([dict get $rising $clock $corner] - $mean)}] [get_full_name $pin]]
+    }
+    return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+}
+
 set problems {}
 set details {}
 foreach corner {slow fast} {
@@ -158,7 +176,7 @@ foreach corner {slow fast} {
         set late_time [latency $pin $corner max]
         dict set middle [get_full_name $pin] [expr {($early + $late_time) / 2.0}]
     }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $middle]] / [dict size $middle]}]
+    set mean [mean_clock_arrival clk $corner]
     set worst 0.0
     set worst_pin ""
     dict for {name pin} $port_registers {
@@ -172,7 +190,8 @@ foreach corner {slow fast} {
             lappend problems [format "%s %+.1f ps from the %s mean" $name $off $corner]
         }
     }
-    lappend details [format "%s mean %.1f ps, worst %+.1f ps" $corner $mean $worst]
+    lappend details [format "%s mean %.1f ps, worst %+.1f ps, reference %s" $corner $mean $worst \
+        [reference_register clk $corner]]
 }
 if {![dict size $port_registers]} {
     lappend problems "no register found on the stream ports"

@@ -12,7 +12,8 @@ out=$build/views/readback
 mkdir -p "$out"
 failed=0
 
-for file in "$views/tunny_oce.lef" "$views/tunny_oce_slow.lib" "$views/tunny_oce_fast.lib" \
+for file in "$views/tunny_oce.lef" "$views/tunny_oce_slow_max.lib" "$views/tunny_oce_slow_min.lib" \
+            "$views/tunny_oce_fast_max.lib" "$views/tunny_oce_fast_min.lib" \
             "$views/tunny_oce_func_slow.sdc" "$views/tunny_oce_func_fast.sdc" "$views/tunny_oce_shift_slow.sdc" \
             "$build/final.v" "$build/final.spef" "$build/final.gds"; do
     if [ ! -s "$file" ]; then
@@ -47,48 +48,69 @@ PYTHON
 # Model against flat timing, each in a session of its own
 # ----------------------------------------------------------------------
 
+# A model arc may be pessimistic, but never optimistic by more than
+# 2 ps, on any port bit, data edge and clock, for setup and for hold.
 for corner in slow fast; do
     for kind in model flat; do
         VIEWS=$views VIEW_CORNER=$corner VIEW_KIND=$kind WRAPPER=$out/wrapper.v \
         NETLIST=$build/final.v SPEF=$build/final.spef FLOW_THREADS=4 \
-            openroad -exit -no_init -threads 4 scripts/read_views.tcl > "$out/${kind}_$corner.log" 2>&1
-        if ! grep -q '^SLACK' "$out/${kind}_$corner.log" || grep -q '^FAIL\|^Error' "$out/${kind}_$corner.log"; then
-            echo "FAIL $kind at $corner (see $out/${kind}_$corner.log)"
-            grep '^FAIL\|^Error' "$out/${kind}_$corner.log"
-            failed=1
-        fi
-        grep '^LEF' "$out/${kind}_$corner.log"
+            openroad -exit -no_init -threads 4 scripts/read_views.tcl > "$out/${kind}_$corner.log" 2>&1 &
     done
 done
-[ $failed -eq 0 ] || exit 1
+wait
+for corner in slow fast; do
+    for kind in model flat; do
+        if ! grep -q '^ARCS' "$out/${kind}_$corner.log" || grep -q '^FAIL\|^Error\|ERROR' "$out/${kind}_$corner.log"; then
+            echo "FAIL $kind at $corner (see $out/${kind}_$corner.log)"
+            grep '^FAIL\|^Error\|ERROR' "$out/${kind}_$corner.log"
+            failed=1
+        fi
+        grep '^LEF\|^ARCS' "$out/${kind}_$corner.log"
+    done
+done
+[ $failed -eq 0 ] || { echo "FAIL views read back"; exit 1; }
 
 python3 - "$out" <<'PYTHON' || failed=1
 import sys
 out = sys.argv[1]
+limit = 2.0
 slack = {}
 for corner in ('slow', 'fast'):
     for kind in ('model', 'flat'):
         for line in open('%s/%s_%s.log' % (out, kind, corner)):
-            if line.startswith('SLACK'):
-                _, kind_, corner_, port, setup, hold = line.split()
-                slack[(kind_, corner_, port)] = (setup, hold)
-worst = 0.0
-print('%-18s %-5s %16s %16s' % ('port', 'corner', 'setup model/flat', 'hold model/flat'))
-for (kind, corner, port), (setup, hold) in sorted(slack.items()):
-    if kind != 'model':
-        continue
-    flat = slack.get(('flat', corner, port))
-    if flat is None:
-        print('FAIL %s at %s: no flat figure' % (port, corner))
-        sys.exit(1)
-    for model_value, flat_value in ((setup, flat[0]), (hold, flat[1])):
-        if (model_value == 'none') != (flat_value == 'none'):
-            print('FAIL %s at %s: path in one view only' % (port, corner))
-            sys.exit(1)
-        if model_value != 'none':
-            worst = max(worst, abs(float(model_value) - float(flat_value)))
-    print('%-18s %-5s %7s/%-8s %7s/%-8s' % (port, corner, setup, flat[0], hold, flat[1]))
-print('largest difference between model and flat slack: %.1f ps' % worst)
+            if line.startswith('ARC '):
+                _, kind_, corner_, port, direction, check, edge, clock, value = line.split()
+                slack[(kind_, corner_, port, direction, check, edge, clock)] = float(value)
+model = {key[1:]: value for key, value in slack.items() if key[0] == 'model'}
+flat = {key[1:]: value for key, value in slack.items() if key[0] == 'flat'}
+problems = []
+for key in sorted(set(model) ^ set(flat)):
+    problems.append('%s %s %s %s at %s: arc in the %s only' % (key[1], key[3], key[4], key[5], key[0],
+                                                                 'model' if key in model else 'flat netlist'))
+summary = {}
+for key in sorted(set(model) & set(flat)):
+    corner, port, direction, check, edge, clock = key
+    difference = model[key] - flat[key]
+    group = summary.setdefault((corner, check, direction), [0, None, None])
+    group[0] += 1
+    if group[1] is None or difference > group[1][0]:
+        group[1] = (difference, port, edge, clock)
+    if group[2] is None or difference < group[2][0]:
+        group[2] = (difference, port, edge, clock)
+    if difference > limit:
+        problems.append('%s %s %s %s at %s: model %.1f ps, flat %.1f ps, optimistic by %.1f ps'
+                        % (port, check, edge, clock, corner, model[key], flat[key], difference))
+lines = ['Model slack less flat slack, in ps, by corner, check and direction',
+         '%-6s %-6s %-7s %5s  %-38s %-38s' % ('corner', 'check', 'ports', 'arcs', 'most optimistic', 'most pessimistic')]
+for (corner, check, direction), (count, high, low) in sorted(summary.items()):
+    lines.append('%-6s %-6s %-7s %5d  %+7.1f %-30s %+7.1f %-30s' % (corner, check, direction + 's', count,
+                 high[0], '%s %s %s' % high[1:], low[0], '%s %s %s' % low[1:]))
+open('%s/comparison.txt' % out, 'w').write('\n'.join(lines) + '\n')
+print('\n'.join(lines))
+for problem in problems:
+    print('FAIL ' + problem)
+print('%d arcs compared, %d beyond %.0f ps or in one view only' % (len(set(model) & set(flat)), len(problems), limit))
+sys.exit(1 if problems else 0)
 PYTHON
 
 # ----------------------------------------------------------------------
