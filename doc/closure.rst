@@ -109,7 +109,7 @@ The last miss was at the chain heads of scan_in[2], scan_in[3] and scan_in[6], e
 6 Views
 =======
 
-``make signoff`` wrote the LEF, the Liberty models at SS and FF and the constraints of each mode from the final database, and scripts/read_views.sh read each back in a fresh session: 240 pins in the LEF and in both models, and a GDS outline equal to the LEF's (236.304 x 200.880 um). Against flat timing of the final netlist and SPEF the models are optimistic by 12 to 34 ps on setup and by up to 112 ps on output hold (Tunny-OCE Integration Notes, Table 5). The models carry the clock tree as clock tree paths, with a mean arrival of 261.3 ps at SS and 168.1 ps at FF.
+``make signoff`` wrote the LEF, the late and early Liberty models at SS and FF and the constraints of each mode from the final database, and scripts/read_views.sh read each back in a fresh session: 238 signal pins in the LEF and in every model, and a GDS outline equal to the LEF's (236.304 x 200.880 um). The models are measured on the flat netlist and SPEF with the constraints' derates. Against flat timing under the same budgets, none of the 1,762 arcs of the 222 timed port bits is optimistic by more than 0.4 ps, and the most pessimistic is 13.5 ps, on input hold at SS, from the pin capacitance of the early model (Tunny-OCE Integration Notes, section 7). The clock arrival that the constraints count from is 286.7 ps at SS and 177.5 ps at FF, from the input of the assumed clock-port buffer. The views stage and scripts/check_clock.tcl give the same figure and reference register.
 
 7 Not run, and estimates
 ========================

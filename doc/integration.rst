@@ -39,19 +39,22 @@ The block's static IR drop was judged with each supply fed over its M9 pins (sec
 3 Clocks
 ========
 
-clk runs at 1.0 GHz and ring_clk at 100 MHz, asynchronous to each other in func mode. Table 2 gives the mean arrival of each clock at the block's registers, from the clock pin, as the timing models carry it. The SoC balances its own clock tree against these figures. The inner decoder, which exchanges both streams flop to flop with the block, must be built to the same core insertion delay.
+clk runs at 1.0 GHz and ring_clk at 100 MHz, asynchronous to each other in func mode. The port budgets of section 4 count from the mean arrival of the port's clock at the block's registers. The constraints take that mean over every register and latch of the clock, with clock gates and SRAMs left out, each register midway between its early and late latency under the 5% derates, and with a BUFx4_ASAP7_75t_L driving the clock port as it drives every input. The input and output delays then name the register nearest the mean as their reference pin. Sign-off and the views stage read the constraints one corner a session, so each corner has its own reference register. Table 2 gives the mean that the written constraints of each mode count from, as the views stage reports it, and scripts/check_clock.tcl reports the same means and registers.
 
-.. table:: Table 2  Clock arrival at the registers
+.. table:: Table 2  Clock arrival that the constraints count from
    :align: left
 
-   ========  =====================  ====================  ====================================
-   Clock     Mean arrival at SS     Mean arrival at FF    Spread at SS
-   ========  =====================  ====================  ====================================
-   clk       261.3 ps               168.1 ps              74.1 ps
-   ring_clk  about 14 ps after clk  about 2 ps after clk  6.8 ps, run 2026-12-21_clean_signoff
-   ========  =====================  ====================  ====================================
+   ============  =====  ======  ========  ==================================================
+   Clock         Mode   Corner  Mean      Reference register (clock pin)
+   ============  =====  ======  ========  ==================================================
+   clk           func   SS      286.7 ps  u_buf1.read_data[12]$_DFFE_PP_/CLK
+   clk           func   FF      177.5 ps  g_lane[0].u_lane.out_symbols[46]$_DFF_P_/CLK
+   ring_clk      func   SS      300.9 ps  u_ring_node.mirror[116]$_DFFE_PP_/CLK
+   ring_clk      func   FF      179.4 ps  u_ring_node.mirror[6]$_DFFE_PP_/CLK
+   tester_clock  shift  SS      287.9 ps  u_sequencer.locator_inverse2[14]$_DFFE_PP_/CLK
+   ============  =====  ======  ========  ==================================================
 
-The ring tree is built to the core's insertion delay, so that one tester clock can drive both clock pins in shift mode.
+The mean counts from the input of the assumed buffer. Of the 286.7 ps at SS, 25.3 ps is that buffer driving the 15 fF of the clk pin and its wire to the root buffer, and the remaining 261.3 ps runs from the clk pin with an ideal edge (168.1 ps of 177.5 ps at FF). The figure of 261.3 ps that release 1.0 gave is this second part alone. The SoC's last clock buffer stands where the assumed one does, so the SoC builds its tree so that the input of that buffer plus 286.7 ps at SS (177.5 ps at FF) is the arrival at the block's registers. The inner decoder, which exchanges both streams flop to flop with the block, must be built to the same figure. A slower edge at the clk pin lengthens the part from the pin by 2.2 ps at 10 ps, 6.1 ps at 30 ps and 10.4 ps at 60 ps at SS. The registers of clk spread over 74.1 ps at SS, and the ring tree is built to the core's insertion delay, so that one tester clock can drive both clock pins in shift mode.
 
 4 Port budgets
 ==============
@@ -91,54 +94,69 @@ Full scan runs in 8 chains from scan_in[7:0] to scan_out[7:0], each of 1,412 flo
 7 Views
 =======
 
-``make views`` (or ``make signoff``) writes the views of Table 4 from the final database, each corner in an OpenROAD session of its own, and then reads each of them back in a fresh session (scripts/read_views.sh). None of them is committed.
+``make views`` (or ``make signoff``) writes the views of Table 4 from the final database, each corner in an OpenROAD session of its own, and ``make read-views`` reads each of them back in a fresh session (scripts/read_views.sh). None of them is committed.
 
 .. table:: Table 4  Views
    :align: left
 
-   ==============================  ==========================================================
-   File (in build/flow)            Contents
-   ==============================  ==========================================================
-   final.gds                       layout, with the kit's cells and the SRAM abstracts merged
-   final.v                         netlist with the scan chains, clock tree and repair cells
-   final.spef                      extracted parasitics
-   final.def                       placement and routing
-   views/tunny_oce.lef             abstract: outline, pins, supply straps and obstructions
-   views/tunny_oce_slow.lib        timing model at SS (0.63 V, 100 C), func mode
-   views/tunny_oce_fast.lib        timing model at FF, func mode
-   views/tunny_oce_func_slow.sdc   func constraints as read at SS (and _fast at FF)
-   views/tunny_oce_shift_slow.sdc  shift constraints as read at SS
-   ==============================  ==========================================================
+   ==================================  ==========================================================
+   File (in build/flow)                Contents
+   ==================================  ==========================================================
+   final.gds                           layout, with the kit's cells and the SRAM abstracts merged
+   final.v                             netlist with the scan chains, clock tree and repair cells
+   final.spef                          extracted parasitics
+   final.def                           placement and routing
+   views/tunny_oce.lef                 abstract: outline, pins, supply straps and obstructions
+   views/tunny_oce_slow_max.lib        timing model at SS (0.63 V, 100 C), late, for setup
+   views/tunny_oce_slow_min.lib        timing model at SS, early, for hold
+   views/tunny_oce_fast_max.lib        timing model at FF (0.77 V, 0 C), late, for setup
+   views/tunny_oce_fast_min.lib        timing model at FF, early, for hold
+   views/tunny_oce_func_slow.sdc       func constraints as read at SS (and _fast at FF)
+   views/tunny_oce_func_slow.latency   the clock arrival of Table 2 for that mode and corner
+   views/tunny_oce_shift_slow.sdc      shift constraints as read at SS
+   ==================================  ==========================================================
 
-The timing models are written without the block's assumed input driver, because the SoC drives the ports with its own cells, and each in a session with its corner alone. They carry the clock tree as clock tree paths, which a timer uses only with a propagated clock. Table 5 compares the models' port slack with flat timing of the final netlist and its SPEF, both under the same port budgets counted from the clock pins (scripts/view_compare.sdc).
+7.1 Timing models
+-----------------
 
-.. table:: Table 5  Timing model against flat timing, slack in ps
+The timing models are measured on the flat netlist with its SPEF by flow/14_timing_model.tcl, one corner a session, in func mode. The session reads the block's constraints before the clocks are propagated, so that every budget counts from the clock ports, and keeps their derates (5% on cells and nets, 10% on the SRAMs), case analysis and exceptions. Clock uncertainty is set to 0 and the ports carry no driver, because the SoC applies its own. For each input bit and each data edge, a setup or recovery value is the data delay from the port plus the check's margin less the early clock latency, and a hold or removal value is the late clock latency plus the margin less the data delay. The paths under set_max_delay -ignore_clock_latency from rst_n and ring_rst_n keep their bound with no latency term. Each check is a table over the clock-pin edge (5, 30 and 80 ps) and the data-pin edge (5, 30 and 80 ps). For each output bit, the clock-to-output delay and the port's slew are tables over the clock-pin edge and the load (1.44 to 92.16 fF), measured with the SPEF read again at each load.
+
+Each corner has two models with the same checks. The late model (_max) carries the latest clock-to-output delays and each input's whole net capacitance, and the early model (_min) the earliest delays and the capacitance of the input's pins alone, so that the SoC's driver is never slower in the first or faster in the second than on the routed net. A timer reads them as the two libraries of one corner:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max tunny_oce_slow_max.lib
+   read_liberty -corner slow -min tunny_oce_slow_min.lib
+
+The models hold the block's derates, so the SoC's own derates must not be applied to the macro's arcs again. No input reaches an output without a register, which the model session checks. s_axis_tuser[23:18] are not read, and scan_en and scan_in[7:0] are held at 0 in func mode, so these ports have no arc.
+
+7.2 Models against flat timing
+------------------------------
+
+The read-back times every port bit, data edge, clock and check, at both corners, on the models behind a wrapper and on the flat netlist with its SPEF, under the same budgets (scripts/view_compare.sdc): the constraints' input and output delays counted from the clock ports, their uncertainty, a BUFx4_ASAP7_75t_L on every data input, a 20 ps edge at the clock ports and 5 fF on every output. Recovery and max-delay checks count as setup, and removal as hold. It fails when an arc exists in one view only or when the model's slack exceeds the flat slack by more than 2 ps. Table 5 gives the summary of run 2026-12-22_timing_models, on the final design of release 1.0.
+
+.. table:: Table 5  Model slack less flat slack, in ps
    :align: left
 
-   ================  ======  ============  ===========  ===========  ==========
-   Port              Corner  Setup, model  Setup, flat  Hold, model  Hold, flat
-   ================  ======  ============  ===========  ===========  ==========
-   s_axis_tvalid     SS      525.4         500.2        -130.2       -151.3
-   s_axis_tvalid     FF      571.5         556.7        -102.8       -115.7
-   s_axis_tdata[0]   SS      621.6         601.0        -132.5       -154.0
-   s_axis_tdata[0]   FF      622.7         610.5        -104.3       -117.1
-   s_axis_tready     SS      18.5          -11.1        572.3        460.7
-   s_axis_tready     FF      266.4         249.2        332.4        271.9
-   m_axis_tready     SS      474.6         444.6        -122.3       -145.6
-   m_axis_tready     FF      548.4         531.1        -100.0       -114.9
-   m_axis_tdata[0]   SS      138.0         114.6        457.4        409.1
-   m_axis_tdata[0]   FF      327.5         313.5        272.5        245.2
-   ring_in_data[0]   SS      5384.8        5351.3       -181.8       -202.9
-   ring_in_data[0]   FF      5475.0        5456.9       -119.9       -132.2
-   ring_out_data[0]  SS      5044.2        5021.0       453.7        418.3
-   ring_out_data[0]  FF      5244.0        5230.9       255.6        236.1
-   irq               SS      5032.6        5008.1       463.3        417.2
-   irq               FF      5238.2        5224.2       260.8        237.5
-   scan_out[0]       SS      69.4          42.5         516.9        471.8
-   scan_out[0]       FF      289.6         273.7        303.7        277.6
-   ================  ======  ============  ===========  ===========  ==========
+   ======  =====  =======  ====  ===============  ================  ====================================
+   Corner  Check  Ports    Arcs  Most optimistic  Most pessimistic  Most pessimistic arc
+   ======  =====  =======  ====  ===============  ================  ====================================
+   SS      setup  inputs   208   +0.2             -7.5              rst_n rise, clk
+   SS      setup  outputs  234   +0.3             -0.1              ring_out_data[7] fall, ring_clk
+   SS      hold   inputs   205   -0.2             -13.5             s_axis_tuser[8] rise, clk
+   SS      hold   outputs  234   +0.1             -0.2              scan_out[0] rise, clk
+   FF      setup  inputs   208   +0.1             -4.1              rst_n rise, ring_clk
+   FF      setup  outputs  234   +0.4             +0.0              m_axis_tdata[0] fall, clk
+   FF      hold   inputs   205   +0.2             -5.3              s_axis_tuser[8] rise, clk
+   FF      hold   outputs  234   +0.0             -0.4              ring_out_data[4] fall, ring_clk
+   ======  =====  =======  ====  ===============  ================  ====================================
 
-Both views count the budgets from the clock pins here, not from the mean arrival at the registers as the block's constraints do, so the inputs show negative hold and s_axis_tready misses setup at SS by 11.1 ps in flat timing. Under the block's own constraints sign-off meets every port path. The model is optimistic against flat timing by 12 to 34 ps on every setup path and by 12 to 23 ps on input hold. On output hold it is 20 to 112 ps optimistic (s_axis_tready at SS), so the SoC should not take output hold from the model alone. Flat timing of the SoC with this netlist and SPEF is the reference.
+No arc of the 1,762 is optimistic by more than 0.4 ps. The largest pessimism is on inputs and comes from the capacitance that each model gives the SoC's driver. On hold, the early model gives it the pins alone, so the driver is faster than on the routed net: s_axis_tuser[8] is 13.5 ps pessimistic at SS. On setup, the late model lumps the whole net on the driver, and rst_n, whose net holds 11.8 fF mostly of wire, is 7.5 ps pessimistic at SS. Outputs agree within 0.4 ps.
+
+7.3 Models of release 1.0
+-------------------------
+
+The models of release 1.0 were written by OpenSTA's write_timing_model and were optimistic by 12 to 34 ps on setup, 12 to 23 ps on input hold and up to 112 ps on output hold. Two causes were found in the paths. First, write_timing_model sets the constraints' derates aside while it measures, so its arcs carried neither the 5% nor the SRAMs' 10%. At SS, s_axis_tdata[0] had a rising setup value of -71.6 ps and a hold value of 115.1 ps in that model. Flat timing without the derates gives -71.6 and 115.1 ps, and with them -51.1 and 136.6 ps, which the new late model carries at its 5 ps point as -50.1 and 135.7 ps. Second, it writes one clock-to-output arc per output, with the latest arrival, which a timer also uses for hold. At s_axis_tready the latest path starts at the core reset synchronizer's second stage (clock at 276 ps), runs through its fanout buffer and the gate that holds s_axis_tready low in reset, and reaches the port at 611.1 ps falling at SS. The earliest starts at the s_axis_tready register itself (clock at 240 ps behind the buffer manager's clock gate) and reaches the port at 460.7 ps rising. The old arc, 572.8 ps without the derate, stood 112 ps above that earliest arrival.
 
 8 Rebuilding
 ============

@@ -532,7 +532,7 @@ An abort of Output that is accepted while the next sector's beat 0 waits in the 
 11.4 Project scripts
 --------------------
 
-Table 18 gives the project's own checks. The results on the final design are from run 2026-12-21_one_commit_signoff, and each damaged input was made by the check's fault target of the Makefile on the final design of the same run or, for the floorplan, on its placed design. The read-back of the views failed on a copy of the views whose LEF had lost the irq pin. The fanout check failed on real designs, which section 10 describes.
+Table 18 gives the project's own checks. The results on the final design are from run 2026-12-21_one_commit_signoff, and each damaged input was made by the check's fault target of the Makefile on the final design of the same run or, for the floorplan, on its placed design. The read-back of the views failed on a copy of the views whose LEF had lost the irq pin, and again on a copy whose late SS model had the clock arc of m_axis_tdata[0] 10 ps short, at that arc alone (run 2026-12-22_timing_models). The fanout check failed on real designs, which section 10 describes.
 
 .. table:: Table 18  Project scripts
    :align: left
@@ -550,7 +550,7 @@ Table 18 gives the project's own checks. The results on the final design are fro
    scripts/check_scan.tcl       chains, balance, lockups, synchronizer ends, scan enable                           5 passed, 8 chains of 1,412 flops                                           failed with the first lockup latch taken out
    scripts/check_layers.tcl     signal and supply layers                                                           2 passed, signals to M7                                                     failed with a signal wire on M8
    tests/scan_shift/run.sh      a pattern shifted through every chain of the netlist                               passed, 8 chains in 1,668 cycles                                            1 of 8 chains failed with one flop's SI tied to its QN
-   scripts/read_views.sh        the hand-off views read back, and the timing model against flat timing             PASS, 240 pins in LEF and Liberty, GDS outline equal to the LEF             failed with the irq pin taken out of the LEF
+   scripts/read_views.sh        the hand-off views read back, every port arc of the models against flat timing     PASS, 238 signal pins, 1,762 arcs, none over 2 ps optimistic                failed on the one SS arc made 10 ps short
    ===========================  =================================================================================  ==========================================================================  ======================================================
 
 The four-state simulation found m_axis_tlast unknown after reset, and m_axis_tlast is now reset. The Decode issue times at LANES 1, 2 and 4 meet 4,096 / LANES, and the lane latency of 9 edges and the two edges of the bank read give the 11 edges of section 5.
