@@ -10,12 +10,14 @@ Tunny-OCE Closure Note
 1 Result
 ========
 
-Tunny-OCE is **signed off**. ``make signoff`` rebuilt it from a clean checkout at commit 17d8c20 with an empty build folder in run 2026-12-21_one_commit_signoff, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 28 checks passed and six not applicable (frozen, antenna, rebuilt, levels, faults, record), every own check passed, and signoff/pending is empty. This is release 1.0, commit b9ccee3 (tag v1.0). ``signoff run signoff/tunny_oce.toml --release`` on the same build, with the checkout at v1.0, ended SIGNOFF PASS with 29 checks passed, the comparison with runs/signoff.csv included. v1.0 differs from 17d8c20 only in runs/signoff.csv, which the run's ``--record`` wrote, and in the specification's text. ``make signoff`` from a fresh clone at v1.0 with an empty build folder rebuilt the release once, with SIGNOFF PASS, every own check passed and the same figures, so runs/signoff.csv stayed unchanged.
+Tunny-OCE is **signed off**. The current release is 1.0.1, the commit that records run 2026-12-22_release_1_0_1. ``make signoff`` rebuilt it from a clean checkout at commit f290e85 with an empty build folder in run 2026-12-22_release_1_0_1, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 27 checks passed and seven not applicable (lock, which that clone could not reach, frozen, antenna, rebuilt, levels, faults, record), every own check passed, and signoff/pending is empty. The release commit differs from f290e85 only in documents, because the run's ``--record`` left runs/signoff.csv unchanged. ``signoff run signoff/tunny_oce.toml --release`` is run on the same build with the checkout at the release commit.
+
+Release 1.0.1 has the layout of release 1.0 (commit b9ccee3, run 2026-12-21_one_commit_signoff): every stage report and every sign-off figure is equal. It replaces the timing models by models measured on flat timing and gives the clock arrival that the constraints count from (section 6). Tunny-OCE Releases, Table 1, lists both releases.
 
 2 Targets
 =========
 
-Table 1 gives every target of the specification against its figure on the final design of run 2026-12-21_one_commit_signoff. Figures marked as estimates rest on the typical-only SRAM views.
+Table 1 gives every target of the specification against its figure on the final design of run 2026-12-22_release_1_0_1, equal to release 1.0's. Figures marked as estimates rest on the typical-only SRAM views.
 
 .. table:: Table 1  Targets and figures
    :align: left

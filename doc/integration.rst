@@ -7,7 +7,7 @@
 Tunny-OCE Integration Notes
 ===========================
 
-Tunny-OCE is delivered as one hard macro, tunny_oce, built flat on ASAP7 with its eight SRAMs inside. These notes give what the SoC needs to place, supply, clock, constrain and test it. Figures come from run 2026-12-21_one_commit_signoff, built by ``make signoff`` from a clean checkout at commit 17d8c20, which the sign-off command passed (Tunny-OCE Closure Note, section 1). Figures that rest on the typical-only SRAM views are estimates (section 9).
+Tunny-OCE is delivered as one hard macro, tunny_oce, built flat on ASAP7 with its eight SRAMs inside. These notes give what the SoC needs to place, supply, clock, constrain and test it. Figures come from run 2026-12-22_release_1_0_1, built by ``make signoff`` from a clean checkout at commit f290e85 for release 1.0.1, which the sign-off command passed (Tunny-OCE Closure Note, section 1). The layout is that of release 1.0, and its figures are equal. Figures that rest on the typical-only SRAM views are estimates (section 9).
 
 1 Outline and pins
 ==================
@@ -133,7 +133,7 @@ The models hold the block's derates, so the SoC's own derates must not be applie
 7.2 Models against flat timing
 ------------------------------
 
-The read-back times every port bit, data edge, clock and check, at both corners, on the models behind a wrapper and on the flat netlist with its SPEF, under the same budgets (scripts/view_compare.sdc): the constraints' input and output delays counted from the clock ports, their uncertainty, a BUFx4_ASAP7_75t_L on every data input, a 20 ps edge at the clock ports and 5 fF on every output. Recovery and max-delay checks count as setup, and removal as hold. It fails when an arc exists in one view only or when the model's slack exceeds the flat slack by more than 2 ps. Table 5 gives the summary of run 2026-12-22_timing_models, on the final design of release 1.0.
+The read-back times every port bit, data edge, clock and check, at both corners, on the models behind a wrapper and on the flat netlist with its SPEF, under the same budgets (scripts/view_compare.sdc): the constraints' input and output delays counted from the clock ports, their uncertainty, a BUFx4_ASAP7_75t_L on every data input, a 20 ps edge at the clock ports and 5 fF on every output. Recovery and max-delay checks count as setup, and removal as hold. It fails when an arc exists in one view only or when the model's slack exceeds the flat slack by more than 2 ps. Table 5 gives the summary of run 2026-12-22_release_1_0_1, equal line for line to that of run 2026-12-22_timing_models.
 
 .. table:: Table 5  Model slack less flat slack, in ps
    :align: left

@@ -532,7 +532,7 @@ An abort of Output that is accepted while the next sector's beat 0 waits in the 
 11.4 Project scripts
 --------------------
 
-Table 18 gives the project's own checks. The results on the final design are from run 2026-12-21_one_commit_signoff, and each damaged input was made by the check's fault target of the Makefile on the final design of the same run or, for the floorplan, on its placed design. The read-back of the views failed on a copy of the views whose LEF had lost the irq pin, and again on a copy whose late SS model had the clock arc of m_axis_tdata[0] 10 ps short, at that arc alone (run 2026-12-22_timing_models). The fanout check failed on real designs, which section 10 describes.
+Table 18 gives the project's own checks. The results on the final design are from run 2026-12-22_release_1_0_1, whose design is that of run 2026-12-21_one_commit_signoff, and each damaged input was made by the check's fault target of the Makefile on the final design of the same run or, for the floorplan, on its placed design. The read-back of the views failed on a copy of the views whose LEF had lost the irq pin, and again on a copy whose late SS model had the clock arcs of m_axis_tdata[0] 10 ps short, at those arcs alone (runs 2026-12-22_timing_models and 2026-12-22_release_1_0_1). The fanout check failed on real designs, which section 10 describes.
 
 .. table:: Table 18  Project scripts
    :align: left

@@ -32,6 +32,7 @@ Each row is one run of the flow. Timing is setup and hold at the slow and fast c
    2026-12-21_one_commit_signoff.rst  GDS, sign-off    +55.3     0.0       +2.7     0         0        9,875
    2026-12-22_timing_models.rst       views            not run   not run   not run  not run   not run  not run
    2026-12-22_buffer_causes.rst       10_global_route  +11.9     0.0       +3.1     0         not run  9,368
+   2026-12-22_release_1_0_1.rst       GDS, sign-off    +55.3     0.0       +2.7     0         0        9,875
    =================================  ===============  ========  ========  =======  ========  =======  =======
 
 Overflow is the global placer's estimate (GPL-0041) up to placement and the global router's after it. From 2026-12-21 the timing figures of a GDS are sign-off's, with extracted parasitics, and hold is the worst of both modes (the functional mode alone met hold in 2026-12-21_closure and 2026-12-21_clean_rebuild). ``runs/placed.png`` shows the placed design of 2026-12-20_placed.rst: SRAMs dark with their halos, flops blue, logic green, buffers orange, taps grey and signal pins red. ``runs/routed.png`` shows the final design of 2026-12-21_one_commit_signoff.rst with its signal wires coloured by layer.

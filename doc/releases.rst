@@ -1,0 +1,32 @@
+..
+   ======================================================================
+   releases.rst        Tunny-OCE releases
+   ======================================================================
+
+==================
+Tunny-OCE Releases
+==================
+
+1 Releases
+==========
+
+A release of Tunny-OCE is one commit of the main line. It is signed off when ``make signoff`` from a clean checkout of that commit, with an empty build folder, ends with SIGNOFF PASS and every own check passing, and when ``signoff run signoff/tunny_oce.toml --release`` passes on the same build. The commit that is released holds runs/signoff.csv as that run's ``--record`` wrote it. A release is named by its commit, because a clone of the main line carries no tag. Table 1 lists the releases, and a release's run record holds its commands and results.
+
+.. table:: Table 1  Releases
+   :align: left
+
+   =======  =======  ==================================  ============================================  ============================================
+   Version  Commit   Signed off by                       Changes                                       Open
+   =======  =======  ==================================  ============================================  ============================================
+   1.0      b9ccee3  run 2026-12-21_one_commit_signoff,  first signed-off release                      nothing pending; hold at FF met by 2.7 ps
+                     built at 17d8c20                                                                  and skew by 5.9 ps; timing models optimistic
+                                                                                                       against flat timing by up to 34 ps on setup
+                                                                                                       and 112 ps on output hold; two figures for
+                                                                                                       the clock arrival
+   1.0.1    this     run 2026-12-22_release_1_0_1,       timing models measured on flat timing, late   nothing pending; hold at FF met by 2.7 ps
+                     built at f290e85                    and early, within 2 ps on every port arc;     and skew by 5.9 ps; SRAM paths, power and IR
+                                                         the read-back compares every port arc; one    drop are estimates
+                                                         clock arrival with its reference register;
+                                                         layout unchanged
+   =======  =======  ==================================  ============================================  ============================================
+

@@ -14,13 +14,11 @@ The picture is the final routed design of run 2026-12-21_one_commit_signoff: the
 
 ## Status
 
-The design is **signed off**. `make signoff` rebuilt it from a clean checkout at commit 17d8c20 with an empty build folder in run 2026-12-21_one_commit_signoff, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks, in 2 hours 42 minutes at 8 threads. The sign-off command ended **SIGNOFF PASS** (28 checks passed, six not applicable), every project check passed, and signoff/pending is empty. runs/signoff.csv holds the recorded figures of that run, and doc/closure.rst gives the figures against every target.
-
-This is **release 1.0**, commit b9ccee3, tagged v1.0. `signoff run signoff/tunny_oce.toml --release` on that run's build, with the checkout at v1.0, ended **SIGNOFF PASS** (29 checks passed, the comparison with runs/signoff.csv included). v1.0 differs from 17d8c20 only in runs/signoff.csv, which that run's `--record` wrote, and in the specification's text, so no input of the build changed. The release was then rebuilt once by `make signoff` from a fresh clone at v1.0 with an empty build folder (2 hours 12 minutes at 8 threads): SIGNOFF PASS, every project check passed, and every figure of sign-off and of the own checks equal to the run above, so its --record left runs/signoff.csv unchanged.
+The design is **signed off**. The current release is **1.0.1**, the commit that records run 2026-12-22_release_1_0_1. `make signoff` rebuilt it from a clean checkout at commit f290e85 with an empty build folder in run 2026-12-22_release_1_0_1, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks, in 2 hours 48 minutes at 8 threads. The sign-off command ended **SIGNOFF PASS** (27 checks passed, seven not applicable: the lock, which that clone could not reach, is compared by the release bars), every project check passed, and signoff/pending is empty. The release commit differs from f290e85 only in documents, because that run's `--record` left runs/signoff.csv unchanged, and `signoff run signoff/tunny_oce.toml --release` is run on that run's build with the checkout at it. Release 1.0.1 has the layout of release 1.0 (commit b9ccee3): the RTL, the floorplan and the layout stages did not change, and every layout figure of Table 1 is equal. It replaces the timing models by models measured on flat timing, which are within 2 ps of flat timing on every port arc, and gives one clock arrival figure with its reference register. doc/releases.rst lists every release by its commit, the run that signed it off, what changed and what stays open.
 
 The RTL was frozen at commit 805e063. After the freeze it changed twice, each time for the fanout report of a routed run: the column issue's group and retry selects (commit 160420a) and the SRAM ownership copies (commit f93ad4a) drove 32 functional loads and the next flop's scan input. Tunny-OCE is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply.
 
-Table 1 gives each target against its measured figure, from run 2026-12-21_one_commit_signoff unless another run is named.
+Table 1 gives each target against its measured figure, from run 2026-12-22_release_1_0_1 unless another run is named.
 
 | Target | Limit | Measured | Run or script |
 |---|---|---|---|
@@ -48,11 +46,13 @@ Table 1 gives each target against its measured figure, from run 2026-12-21_one_c
 | Coverage | 90% of lines and branches | 100% and 99.50% | `signoff run` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; the four survivors' unit rules are checked by tests/design_rules/run.sh | `signoff run` |
 
-Closed: the specification, the reference model, the RTL and its testbench, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets and the die area, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup and hold in both modes at every corner, the clock targets (insertion, skew, port registers), slew and capacitance, the scan ports' budgets, register fanout, the SLVT share, the scan chains, the four-state reset check and the hand-off views, each read back. Open: nothing in signoff/pending. Thin margins and what was not run are listed in doc/closure.rst, section 7. Hold at FF is met by 2.7 ps and skew by 5.9 ps. The power, the IR drop and every SRAM path rest on typical-only SRAM views and are estimates.
+Closed: the specification, the reference model, the RTL and its testbench, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets and the die area, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup and hold in both modes at every corner, the clock targets (insertion, skew, port registers), slew and capacitance, the scan ports' budgets, register fanout, the SLVT share, the scan chains, the four-state reset check, and the hand-off views, each read back, with timing models within 2 ps of flat timing on every port arc. Open: nothing in signoff/pending. Thin margins and what was not run are listed in doc/closure.rst, section 7. Hold at FF is met by 2.7 ps and skew by 5.9 ps. The power, the IR drop and every SRAM path rest on typical-only SRAM views and are estimates.
+
+Release 1.1, the recovery of area and power at the causes of the hold and slew buffers, is in progress and not in a release. Run 2026-12-22_buffer_causes found where release 1.0's buffers come from and cut the hold buffers at global route from 7,235 to 2,812 with the kit's hold buffers and a 3 ps margin ahead of the ECO. No routed design has been signed off with that change, so its targets (at most 5,281 hold buffers, 62,000 routed cells and 9,400 um2 of standard cells, less power) are not yet measured.
 
 ## Hand-off
 
-`make signoff` (or `make finish views`) writes the views for integration: build/flow/final.gds, final.v (netlist), final.spef and final.def, and build/flow/views/ with tunny_oce.lef, the Liberty models tunny_oce_slow.lib (SS) and tunny_oce_fast.lib (FF) and the constraints of each mode, and reads each back (scripts/read_views.sh). doc/integration.rst gives the outline, pins, supplies, clock arrival, port budgets, resets, scan and views for chip integration.
+`make signoff` (or `make finish views`) writes the views for integration: build/flow/final.gds, final.v (netlist), final.spef and final.def, and build/flow/views/ with tunny_oce.lef, the late and early Liberty models of each corner (tunny_oce_slow_max.lib and tunny_oce_slow_min.lib at SS, tunny_oce_fast_max.lib and tunny_oce_fast_min.lib at FF), the constraints of each mode and the clock arrival that they count from. `make read-views` reads each back and compares every port arc of the models with flat timing (scripts/read_views.sh). doc/integration.rst gives the outline, pins, supplies, clock arrival, port budgets, resets, scan and views for chip integration.
 
 ## Tools
 
@@ -70,7 +70,8 @@ The project needs these installed tools: `signoff` (the sign-off command; only S
 | `bash tests/design_rules/run.sh` | the testbench runs with the unit rule checkers bound into the RTL |
 | `make repair` | synthesis through setup repair of the placed design (build/flow/7_repair.odb) |
 | `make finish` | scan stitching, clock tree, routing, ECO and the final database, netlist, SPEF and GDS (build/flow/final.*) |
-| `make views` | the LEF, Liberty models at SS and FF and the constraints of each mode (build/flow/views/), each view then read back by scripts/read_views.sh |
+| `make views` | the LEF, the late and early Liberty models at SS and FF, and the constraints of each mode with their clock arrival (build/flow/views/) |
+| `make read-views` | every view read back, and every port arc of the models compared with flat timing (scripts/read_views.sh) |
 | `ODB=DB openroad -exit -no_init scripts/cell_classes.tcl` | a database's cells by the step that added them |
 | `make signoff` | the whole flow from a clean checkout, the views, `signoff run`, and every own check |
 | `bash .ci/run` | the CI test command |
@@ -79,4 +80,4 @@ The project needs these installed tools: `signoff` (the sign-off command; only S
 
 ## Documents
 
-doc/specification.rst is the specification with the floorplan and clocking plan, doc/interface.rst specifies the ports, the register ring and the registers, doc/integration.rst holds the integration notes, doc/closure.rst the closure figures, and doc/design_review.rst keeps the review findings and the runs that cover them. runs/ holds the table of runs and a record of each run that decided something.
+doc/specification.rst is the specification with the floorplan and clocking plan, doc/interface.rst specifies the ports, the register ring and the registers, doc/integration.rst holds the integration notes, doc/closure.rst the closure figures, and doc/design_review.rst keeps the review findings and the runs that cover them, and doc/releases.rst the table of releases. runs/ holds the table of runs and a record of each run that decided something.
