@@ -10,7 +10,7 @@ Tunny-OCE Closure Note
 1 Result
 ========
 
-Tunny-OCE is **signed off**. The current release is 1.0.1, the commit that records run 2026-12-22_release_1_0_1. ``make signoff`` rebuilt it from a clean checkout at commit f290e85 with an empty build folder in run 2026-12-22_release_1_0_1, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 27 checks passed and seven not applicable (lock, which that clone could not reach, frozen, antenna, rebuilt, levels, faults, record), every own check passed, and signoff/pending is empty. The release commit differs from f290e85 only in documents, because the run's ``--record`` left runs/signoff.csv unchanged. ``signoff run signoff/tunny_oce.toml --release`` is run on the same build with the checkout at the release commit.
+Tunny-OCE is **signed off**. The current release is 1.0.1, commit 879a800. ``make signoff`` rebuilt it from a clean checkout at commit f290e85 with an empty build folder in run 2026-12-22_release_1_0_1, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 27 checks passed and seven not applicable (lock, which that clone could not reach, frozen, antenna, rebuilt, levels, faults, record), every own check passed, and signoff/pending is empty. 879a800 differs from f290e85 only in documents, because the run's ``--record`` left runs/signoff.csv unchanged. ``signoff run signoff/tunny_oce.toml --release`` on the same build, with the checkout at 879a800 in the project's workspace, ended SIGNOFF PASS with 29 checks passed, the lock and the comparison with runs/signoff.csv (28 of 28 figures) included.
 
 Release 1.0.1 has the layout of release 1.0 (commit b9ccee3, run 2026-12-21_one_commit_signoff): every stage report and every sign-off figure is equal. It replaces the timing models by models measured on flat timing and gives the clock arrival that the constraints count from (section 6). Tunny-OCE Releases, Table 1, lists both releases.
 

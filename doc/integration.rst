@@ -7,7 +7,7 @@
 Tunny-OCE Integration Notes
 ===========================
 
-Tunny-OCE is delivered as one hard macro, tunny_oce, built flat on ASAP7 with its eight SRAMs inside. These notes give what the SoC needs to place, supply, clock, constrain and test it. Figures come from run 2026-12-22_release_1_0_1, built by ``make signoff`` from a clean checkout at commit f290e85 for release 1.0.1, which the sign-off command passed (Tunny-OCE Closure Note, section 1). The layout is that of release 1.0, and its figures are equal. Figures that rest on the typical-only SRAM views are estimates (section 9).
+Tunny-OCE is delivered as one hard macro, tunny_oce, built flat on ASAP7 with its eight SRAMs inside. These notes give what the SoC needs to place, supply, clock, constrain and test it. Figures come from run 2026-12-22_release_1_0_1, built by ``make signoff`` from a clean checkout at commit f290e85 for release 1.0.1 (commit 879a800), which the sign-off command passed (Tunny-OCE Closure Note, section 1). The layout is that of release 1.0, and its figures are equal. Figures that rest on the typical-only SRAM views are estimates (section 9).
 
 1 Outline and pins
 ==================

@@ -23,7 +23,7 @@ A release of Tunny-OCE is one commit of the main line. It is signed off when ``m
                                                                                                        against flat timing by up to 34 ps on setup
                                                                                                        and 112 ps on output hold; two figures for
                                                                                                        the clock arrival
-   1.0.1    this     run 2026-12-22_release_1_0_1,       timing models measured on flat timing, late   nothing pending; hold at FF met by 2.7 ps
+   1.0.1    879a800  run 2026-12-22_release_1_0_1,       timing models measured on flat timing, late   nothing pending; hold at FF met by 2.7 ps
                      built at f290e85                    and early, within 2 ps on every port arc;     and skew by 5.9 ps; SRAM paths, power and IR
                                                          the read-back compares every port arc; one    drop are estimates
                                                          clock arrival with its reference register;

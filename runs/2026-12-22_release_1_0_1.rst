@@ -79,7 +79,15 @@ Every own check passed: check-floorplan, check-fanout, check-clock, check-vt, ch
 4. Release bars
 ---------------
 
-``signoff run signoff/tunny_oce.toml --release`` is run on this build with the checkout at the commit that adds this record, in the project's workspace, so that the lock is compared.
+The record and the documents of the release were committed as 879a800. A checkout of 879a800 in the project's workspace, with its build folder linked to this run's, ran ``signoff run signoff/tunny_oce.toml --release -D build=build/flow -j 8`` in 18 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS tunny_oce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (.ci/run, with an empty environment and HOME at 4 threads) passed at cf2c130, whose build inputs are those of 879a800: 8 passed.
 
 5. Not run
 ----------

@@ -14,7 +14,7 @@ The picture is the final routed design of run 2026-12-21_one_commit_signoff: the
 
 ## Status
 
-The design is **signed off**. The current release is **1.0.1**, the commit that records run 2026-12-22_release_1_0_1. `make signoff` rebuilt it from a clean checkout at commit f290e85 with an empty build folder in run 2026-12-22_release_1_0_1, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks, in 2 hours 48 minutes at 8 threads. The sign-off command ended **SIGNOFF PASS** (27 checks passed, seven not applicable: the lock, which that clone could not reach, is compared by the release bars), every project check passed, and signoff/pending is empty. The release commit differs from f290e85 only in documents, because that run's `--record` left runs/signoff.csv unchanged, and `signoff run signoff/tunny_oce.toml --release` is run on that run's build with the checkout at it. Release 1.0.1 has the layout of release 1.0 (commit b9ccee3): the RTL, the floorplan and the layout stages did not change, and every layout figure of Table 1 is equal. It replaces the timing models by models measured on flat timing, which are within 2 ps of flat timing on every port arc, and gives one clock arrival figure with its reference register. doc/releases.rst lists every release by its commit, the run that signed it off, what changed and what stays open.
+The design is **signed off**. The current release is **1.0.1, commit 879a800**. `make signoff` rebuilt it from a clean checkout at commit f290e85 with an empty build folder in run 2026-12-22_release_1_0_1, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks, in 2 hours 48 minutes at 8 threads. The sign-off command ended **SIGNOFF PASS** (27 checks passed, seven not applicable: the lock, which that clone could not reach, is compared by the release bars), every project check passed, and signoff/pending is empty. 879a800 differs from f290e85 only in documents, because that run's `--record` left runs/signoff.csv unchanged. `signoff run signoff/tunny_oce.toml --release` on that run's build, with the checkout at 879a800, ended **SIGNOFF PASS** (29 checks passed, the lock and the comparison with runs/signoff.csv included). Release 1.0.1 has the layout of release 1.0 (commit b9ccee3): the RTL, the floorplan and the layout stages did not change, and every layout figure of Table 1 is equal. It replaces the timing models by models measured on flat timing, which are within 2 ps of flat timing on every port arc, and gives one clock arrival figure with its reference register. doc/releases.rst lists every release by its commit, the run that signed it off, what changed and what stays open.
 
 The RTL was frozen at commit 805e063. After the freeze it changed twice, each time for the fanout report of a routed run: the column issue's group and retry selects (commit 160420a) and the SRAM ownership copies (commit f93ad4a) drove 32 functional loads and the next flop's scan input. Tunny-OCE is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply.
 
