@@ -61,7 +61,7 @@ while {[design_misses] && $round < $repair_rounds} {
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/10_congestion_repair_timing.rpt

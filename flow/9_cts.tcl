@@ -765,7 +765,7 @@ read_constraints constraints/func.sdc
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold $hold_margin -verbose
 global_connect
 
 detailed_placement

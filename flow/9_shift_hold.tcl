@@ -30,7 +30,7 @@ estimate_parasitics -placement
 set_input_delay  {*}$tester_arrival -min -$port_hold_margin [all_inputs -no_clocks]
 set_output_delay {*}$tester_arrival -min $port_hold_margin [all_outputs]
 
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold $hold_margin -verbose
 global_connect
 
 detailed_placement

@@ -69,6 +69,20 @@ proc open_stage {odb} {
 }
 
 # ----------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------
+
+# The hold buffers go in first. A path whose setup slack cannot take a
+# hold buffer's delay is repaired with plain buffers in a second pass.
+proc repair_hold {margin args} {
+    global hold_buffers
+    unset_dont_use $hold_buffers
+    repair_timing -hold -hold_margin $margin {*}$args
+    set_dont_use $hold_buffers
+    repair_timing -hold -hold_margin $margin {*}$args
+}
+
+# ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
 

@@ -65,7 +65,7 @@ if {$mode eq "func"} {
         slew         [sta::max_slew_violation_count] \
         capacitance  [sta::max_capacitance_violation_count]]
     set_case_analysis 0 [get_ports scan_en]
-    report_stage 12_eco
+    report_stage [file rootname [file tail $::env(ECO_SPEF)]]
 } else {
     set misses [dict create \
         setup_ps     [sta::worst_slack -max -corner slow] \
@@ -282,10 +282,10 @@ if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_hold $eco_hold_margin
 } else {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
 }
 
 # ----------------------------------------------------------------------

@@ -19,6 +19,11 @@ set sram_masters {fakeram_256x128 fakeram7_256x256}
 set tap_master   TAPCELL_ASAP7_75t_L
 set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
 
+# The xp pattern keeps weak drives out of setup repair and also bars the
+# kit's hold buffers, which give 2.4 times a BUFx2's delay per area.
+# Hold repair frees them for itself alone.
+set hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
