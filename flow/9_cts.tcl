@@ -676,13 +676,15 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
 
 # An SRAM's 50 ps of hold at every input made the hold repair add
 # buffers on its buses while its clock came late, as a 25 fF pin
-# behind its own buffer does. Each late SRAM clock buffer is fed one
-# level higher, and fed back where it was if that took the SRAM
-# further from the mean: a second step up put u_sb0 18 ps early on
-# placement estimates and 48 ps early after routing.
+# behind its own buffer does. The SRAM clocks are aimed sram_clock_lead
+# before the registers' mean, inside the registers' own spread. Each
+# SRAM clock buffer later than that is fed one level higher, and fed
+# back where it was if that took the SRAM further from its aim: a
+# second step up put u_sb0 18 ps early on placement estimates and
+# 48 ps early after routing.
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     update_arrivals
-    set target [mean_arrival [every_fourth [register_clock_pins]]]
+    set target [expr {[mean_arrival [every_fourth [register_clock_pins]]] - $sram_clock_lead}]
     set moved 0
     set raised {}
     foreach buffer $sram_buffers {

@@ -30,6 +30,10 @@ set ring_pad_buffer      BUFx4_ASAP7_75t_L
 set ring_tolerance_ps    10.0
 set max_ring_pads        16
 set balance_tolerance_ps 12.0
+# The SRAM clocks lead the registers' mean by this much, which takes
+# hold delay off their 1,488 inputs and leaves them inside the spread
+# of the registers' arrivals, so the skew does not grow.
+set sram_clock_lead      15.0
 set balance_passes       3
 # Placement estimates stand within 3 ps of the extraction at nine hold
 # endpoints in ten, and the ECO repairs the rest on the extraction.

@@ -209,9 +209,10 @@ if {$mode eq "func" && $::env(ECO_BALANCE)} {
         } else {
             continue
         }
+        set aim [expr {[string match sram_clock_buffer_* $name] ? $target - $sram_clock_lead : $target}]
         set arrival [mean_arrival [tree_sinks $output]]
-        set pads [expr {max(0, int(round(($target - $arrival) / $clock_pad_ps)))}]
-        utl::info FLW 140 [format "%s at %.1f ps against %.1f ps: %d buffers ahead" $name $arrival $target $pads]
+        set pads [expr {max(0, int(round(($aim - $arrival) / $clock_pad_ps)))}]
+        utl::info FLW 140 [format "%s at %.1f ps against %.1f ps: %d buffers ahead" $name $arrival $aim $pads]
         if {$pads > 0} {
             lappend pad_plan [list $input $pads]
         }
