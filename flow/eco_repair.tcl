@@ -275,11 +275,6 @@ foreach net [$block getNets] {
     }
 }
 
-# The ECO repairs hold with plain buffers only. A hold buffer's setup
-# cost is judged here on the placement estimate of the net it splits,
-# and the HB cells' delay at SS rises steeply with load: five HB4xp67
-# that one ECO round put on the path to u_sb1's ce_in estimated clean
-# and routed at -69.7 ps, one of them at 226.8 ps driving 9.5 fF.
 global_route -start_incremental
 if {$mode eq "func"} {
     foreach entry $planned {
@@ -289,8 +284,10 @@ if {$mode eq "func"} {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin
+    repair_hold $eco_hold_margin
+} else {
+    repair_hold $eco_hold_margin
 }
-repair_timing -hold -hold_margin $eco_hold_margin
 
 # ----------------------------------------------------------------------
 # Legalization
