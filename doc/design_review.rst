@@ -82,8 +82,8 @@ The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their 
    * - R12
      - Taking the SRAM clock pins about 55 ps early to meet their 50 ps hold leaves 25 ps for the register tree, and the skew lands at 77 to 86 ps against 80 ps.
      - medium
-     - No fixed clock offset. Each SRAM clock is balanced toward the registers' mean, fed from higher up only when that brings it closer, which leaves the SRAMs at or just before the mean inside the skew window. Hold buffers on the SRAM inputs are in the budget.
-     - hold at FF by sign-off and skew by scripts/check_clock.tcl on the final design of run 2026-12-21_clean_signoff: SRAM inputs meet hold at every corner, 943 hold buffers end at SRAM inputs (passed); skew 68.1 ps with the SRAM clock pins at 277.8 to 302.2 ps against a mean of 286.4 ps (passed)
+     - No 55 ps offset. Each SRAM clock is aimed 15 ps before the registers' mean and fed from higher up only when that brings it closer, which keeps the SRAMs inside the registers' own spread, so the skew does not grow. The 55 ps case worked again with 15 ps: the ECO's balance steps of about 18 ps put an SRAM at most 24 ps before the mean, where the registers of release 1.0 reached 27.8 ps before it. Hold buffers on the SRAM inputs are in the budget.
+     - hold at FF by sign-off and skew by scripts/check_clock.tcl on the final design of run 2026-12-22_release_1_1: SRAM inputs meet hold at every corner, 1,788 hold buffers end at SRAM inputs (passed); skew 66.5 ps with the SRAM clock pins at 261.3 to 294.5 ps against a mean of 286.7 ps and registers from 256.6 ps (passed)
    * - R13
      - A sector with TLAST at beat 299, a missing TLAST or a header change at beat 256, a start during Ingest, a ring word in the first cycles after ring reset, and a chain hop between clock domains in shift with the clocks out of phase have no stated outcome.
      - medium
@@ -180,7 +180,7 @@ The scripts, records, reports and layout pictures of the first whole sign-off ru
      - The cells rose from 55,563 to 65,423 at the clock tree and to 67,995 after global route, with no account by class.
      - medium
      - scripts/cell_classes.tcl counts cells by the step that added them. Hold buffers dominated (9,095 after the tree), 2,107 of them on SRAM inputs while the SRAM clocks came late; with the SRAM clocks at or before the mean there were 5,191 and 546.
-     - runs 2026-12-21_clean_rehearsal and 2026-12-21_clean_signoff (cells 64,399 routed against 67,995); run 2026-12-21_clean_rebuild: 67,345 routed, of which 10,365 hold buffers, because the ECO's hold repair now sees the nets it splits at their estimated load; run 2026-12-21_one_commit_signoff: 67,702 routed, of which 10,562 hold buffers, 809 clock tree cells, 3,613 slew buffers and 212 port buffers
+     - runs 2026-12-21_clean_rehearsal and 2026-12-21_clean_signoff (cells 64,399 routed against 67,995); run 2026-12-21_clean_rebuild: 67,345 routed, of which 10,365 hold buffers, because the ECO's hold repair now sees the nets it splits at their estimated load; run 2026-12-21_one_commit_signoff: 67,702 routed, of which 10,562 hold buffers, 809 clock tree cells, 3,613 slew buffers and 212 port buffers; run 2026-12-22_release_1_1: 61,175 routed, of which 4,043 hold buffers, with the kit's hold buffers, a 3 ps margin ahead of the ECO and the SRAM clocks 15 ps ahead
    * - C7
      - The README says LANES 2 is nearest 48,000 cells, which holds only without buffers and ties.
      - low

@@ -371,15 +371,15 @@ The floorplan decides the shape of the tree. Two channels, 12.22 um wide in the 
 
 1. The SRAM clock pins and the registers in the two channels, found as the gaps between facing SRAM columns and extended to the core's north and south edges, are taken off the clock net. The tree builder then builds the tree of the open area, gated branches included, with BUFx12, BUFx12f and BUFx16f buffers and its wires estimated on M5. Its branch buffers are moved to the middle of their loads, and a branch whose loads lie on both sides of an SRAM gets a copy on the far side.
 2. Each channel gets a tree of its own. Its registers are split along the channel into four groups of equal count, and each group again, down to leaves of at most 20 registers, with a BUFx16f in the middle of every group. A feed buffer at the channel's north mouth drives the channel's root on the spaced routing rule of the upper levels. The feed is taken off the deepest level of the main tree at which the channel's mean arrival does not pass the tree's by more than 5 ps, and buffers are added ahead of it until the two agree.
-3. Each SRAM clock pin gets a BUFx16f at the pin, fed from the input of the nearest leaf. The clock pin takes 25 fF, and its buffer is fed one level higher until the SRAM sees its clock no later than the registers' mean. The SRAM inputs need 50 ps of hold, so an SRAM at the early side of the window needs fewer hold buffers on its buses.
+3. Each SRAM clock pin gets a BUFx16f at the pin, fed from the input of the nearest leaf. The clock pin takes 25 fF, and its buffer is fed one level higher until the SRAM sees its clock no later than 15 ps before the registers' mean. The SRAM inputs need 50 ps of hold, so an SRAM at the early side of the window needs fewer hold buffers on its buses. The 15 ps lead keeps the SRAMs inside the registers' own spread of arrivals, so it does not add to the skew.
 4. Each clock gate whose registers arrive more than 12 ps from the mean of all registers is fed from one level higher when late, or gets a buffer ahead of its clock pin when early, in up to three passes.
 5. The ring tree gets BUFx4 buffers at its root until its mean arrival meets the core's. In shift mode one tester clock drives both clock ports and every port budget counts from the mean of all registers, so a short ring tree would miss output hold at the ring ports. In func mode the ring ports count from the ring tree's own mean.
 
-Setup and hold are then repaired on the propagated tree, with a hold margin of 10 ps in functional mode. Shift mode is repaired in a session of its own, in which the port paths are held 40 ps early. In that session the case analysis on scan_en is lifted and scan_en is not timed, because with scan_en held at 1 OpenSTA leaves the scan inputs of the flops behind clock gates untimed, while sign-off times them. scan_en is a constant in each mode, so its own paths have no check in either.
+Setup and hold are then repaired on the propagated tree, with a hold margin of 3 ps in functional mode. Hold is repaired with the kit's hold buffers HB1xp67 to HB4xp67 first, which give about 2.4 times a BUFx2's delay per area, and with plain buffers for the paths whose setup cannot take a hold buffer's delay. The flow's dont_use list bars the xp67 cells from every other repair. The margin rests on the placement estimate against the extraction of release 1.0: nine hold endpoints in ten were extracted no more than 3 ps worse than estimated in every class (run 2026-12-22_buffer_causes), and the ECO repairs the rest on the extraction. Shift mode is repaired in a session of its own, in which the port paths are held 40 ps early. In that session the case analysis on scan_en is lifted and scan_en is not timed, because with scan_en held at 1 OpenSTA leaves the scan inputs of the flops behind clock gates untimed, while sign-off times them. scan_en is a constant in each mode, so its own paths have no check in either.
 
-Placement estimates put the channel trees and the SRAM clocks 15 to 33 ps later against the rest of the tree than extraction does. The ECO stage therefore balances the tree once more on the extracted routed design, in its first round only: each channel feed, clock gate and SRAM clock buffer that leads the mean of all registers gets as many BUFx16f buffers ahead of it as its lead holds buffer delays of 18 ps, rounded to the nearest. The signed-off design has 74.1 ps of skew and 332.9 ps of insertion delay (run 2026-12-21_one_commit_signoff). The runs that set these steps are recorded in 2026-12-20_clock_tree, 2026-12-21_first_signoff, 2026-12-21_designed_tree, 2026-12-21_clean_rehearsal, 2026-12-21_clean_signoff and 2026-12-21_clean_rebuild.
+Placement estimates put the channel trees and the SRAM clocks 15 to 33 ps later against the rest of the tree than extraction does. The ECO stage therefore balances the tree once more on the extracted routed design, in its first round only: each channel feed and clock gate that leads the mean of all registers, and each SRAM clock buffer that leads the mean less 15 ps, gets as many BUFx16f buffers ahead of it as its lead holds buffer delays of 18 ps, rounded to the nearest. The design of release 1.1 has 66.5 ps of skew and 323.0 ps of insertion delay (run 2026-12-22_release_1_1). Its latest sinks are the buffer manager's gated registers below one leaf of the east channel, and its earliest the accumulator's gated registers (scripts/skew_contributors.tcl). The runs that set these steps are recorded in 2026-12-20_clock_tree, 2026-12-21_first_signoff, 2026-12-21_designed_tree, 2026-12-21_clean_rehearsal, 2026-12-21_clean_signoff, 2026-12-21_clean_rebuild and 2026-12-22_sram_clock_lead.
 
-The ECO stage then repairs the extracted design in two sessions, slew, setup and hold in func mode and hold in shift mode, each with a 10 ps hold margin, and routes every net again along its guides. A net that a repair changes loses its extracted parasitics and is estimated from placement, so the repair sees each split net at its new load. Shift mode is repaired here because its hold checks at the scan ports and between the two clock domains exist in no functional path, and its clock is the routed tree. The stage runs up to two rounds and stops at the first that finds nothing to repair (run 2026-12-21_eco_both_modes). The shift session lifts the case analysis on scan_en as the clock stage does, so it times the scan inputs behind the clock gates. Before this, three chain heads in gated domains were never repaired and missed shift hold by 32.7 ps at SS (run 2026-12-21_clean_rebuild).
+The ECO stage then repairs the extracted design in two sessions, slew, setup and hold in func mode and hold in shift mode, each with a 10 ps hold margin, and routes every net again along its guides. Setup is repaired up to 30 ps, because a reroute of every net has moved the worst setup slack by 37 ps. A net that a repair changes loses its extracted parasitics and is estimated from placement, so the repair sees each split net at its new load. Shift mode is repaired here because its hold checks at the scan ports and between the two clock domains exist in no functional path, and its clock is the routed tree. The stage runs up to two rounds and stops at the first that finds nothing to repair (run 2026-12-21_eco_both_modes). The shift session lifts the case analysis on scan_en as the clock stage does, so it times the scan inputs behind the clock gates. Before this, three chain heads in gated domains were never repaired and missed shift hold by 32.7 ps at SS (run 2026-12-21_clean_rebuild).
 
 9 Power grid and IR drop
 ========================
@@ -388,7 +388,7 @@ The supplies are VDD and VSS. The grid has M1 and M2 followpins along the rows, 
 
 Static IR drop must stay within 3% of 0.63 V, which is 18.9 mV, on each rail. Tunny-OCE is one flat level, so the whole limit belongs to it and is not shared out between levels. Each 256x128 is taken at 3 mW and each 256x256 at 5 mW, 30 mW in all or about 48 mA at 0.63 V, drawn through the M5 straps along the two stacks. The logic's power comes from the activity of the sustained workload run of the testbench.
 
-Sign-off measured power and static IR drop on the final design of run 2026-12-21_one_commit_signoff, with the activity of the workload run on the final netlist, at its typical corner and with each supply fed over its M9 pins. Both are estimates, because the SRAM power is the figure given above. Table 12 gives the result.
+Sign-off measured power and static IR drop on the final design of run 2026-12-22_release_1_1, with the activity of the workload run on the final netlist, at its typical corner and with each supply fed over its M9 pins. Both are estimates, because the SRAM power is the figure given above. Table 12 gives the result.
 
 .. table:: Table 12  Power and static IR drop
    :align: left
@@ -396,14 +396,35 @@ Sign-off measured power and static IR drop on the final design of run 2026-12-21
    ==============  ===================  =================================
    Figure          Measured             Limit
    ==============  ===================  =================================
-   Power           73.7 mW              none
-   Worst drop      7.9 mV, 1.12%        3% of the supply
+   Power           73.3 mW              below 73.7 mW for release 1.1
+   Worst drop      7.8 mV, 1.12%        3% of the supply
    ==============  ===================  =================================
+
+Table 12a gives the power by group, from sign-off's power of each instance (scripts/power_groups.py). Sign-off adds the SRAMs' stated 30 mW to their Liberty power.
+
+.. table:: Table 12a  Power by group, workload activity, TT
+   :align: left
+
+   ==============  ======  ========  =========  =======  ========
+   Group           Cells   Internal  Switching  Leakage  Total
+   ==============  ======  ========  =========  =======  ========
+   SRAMs           8       21.57 mW  0.21 mW    1.03 mW  22.81 mW
+   registers       11,306  9.28 mW   0.80 mW    0.03 mW  10.11 mW
+   clock tree      808     3.78 mW   3.38 mW    0.01 mW  7.16 mW
+   logic           41,195  0.74 mW   1.00 mW    0.01 mW  1.74 mW
+   slew buffers    3,607   0.19 mW   0.96 mW    0.00 mW  1.16 mW
+   hold buffers    4,043   0.08 mW   0.12 mW    0.00 mW  0.20 mW
+   port buffers    212     0.03 mW   0.04 mW    0.00 mW  0.07 mW
+   SRAMs, stated                                         30.00 mW
+   sign-off                                              73.27 mW
+   ==============  ======  ========  =========  =======  ========
+
+Outside the SRAMs the clock dominates: the registers' clock pins and the tree take 17.3 of 20.5 mW. The standard cells leak 0.045 mW at TT, so a change of threshold voltage recovers almost nothing at this corner.
 
 10 Sizes and margins
 ====================
 
-Table 13 gives the main sizes and margins, as planned and as measured on 2026-12-20 and 2026-12-21. Runs are named as in the table of runs, and bench runs by their plusargs. Figures that rest on the typical-only SRAM model are marked as estimates.
+Table 13 gives the main sizes and margins, as planned and as measured from 2026-12-20 to 2026-12-22. Runs are named as in the table of runs, and bench runs by their plusargs. Figures that rest on the typical-only SRAM model are marked as estimates.
 
 .. table:: Table 13  Sizes and margins
    :align: left
@@ -412,18 +433,18 @@ Table 13 gives the main sizes and margins, as planned and as measured on 2026-12
    Item                Plan                                             Basis of the plan                                                        Measured                                     Run or script
    ==================  ===============================================  =======================================================================  ===========================================  =============================
    LANES               2                                                nearest 48,000 cells                                                     2                                            2026-12-20_synth_lanes
-   Cells               about 48,000 at LANES 2, about 60% in the lanes  each lane about 60 GF multipliers, 4 inversions and 1,500 pipeline bits  55,904 at synthesis, 67,702 routed           2026-12-21_one_commit_signoff
-   Standard-cell area  about 6,500 um2 with scan                        10,000 scan flops at 0.37 um2 and 38,000 gates at 0.07 um2               8,760 um2 with scan flops, 9,875 um2 routed  2026-12-21_one_commit_signoff
+   Cells               about 48,000 at LANES 2, about 60% in the lanes  each lane about 60 GF multipliers, 4 inversions and 1,500 pipeline bits  55,904 at synthesis, 61,175 routed           2026-12-22_release_1_1
+   Standard-cell area  about 6,500 um2 with scan                        10,000 scan flops at 0.37 um2 and 38,000 gates at 0.07 um2               8,719 um2 with scan flops, 9,518 um2 routed  2026-12-22_release_1_1
    Core area           about 41,300 um2                                 section 8.1                                                              45,599 um2, 231.98 x 196.56 um               2026-12-21_one_commit_signoff
    Utilization         53% at the start                                 specification                                                            52.8% after global placement                 2026-12-21_one_commit_signoff
-   Logic per stage     about 840 ps at SS                               (1,000 - 30 - 60 - 25) / 1.05                                            worst setup slack +55.3 ps, extracted        2026-12-21_one_commit_signoff
+   Logic per stage     about 840 ps at SS                               (1,000 - 30 - 60 - 25) / 1.05                                            worst setup slack +41.3 ps, extracted        2026-12-22_release_1_1
    GF multiply         250 to 300 ps at SS, LVT                         AND plane, 4-level XOR tree, 2-level reduction                           not measured on its own
    SRAM read           about 250 ps, estimate                           220 ps with the 10% derate of a typical-only view                        read path slack +564.6 ps, estimate          2026-12-20_placed
-   SRAM hold           1,488 inputs at 50 ps at FF, estimate            2 to 5 hold buffers each, 3,000 to 7,400 cells                           met at FF on every SRAM input, estimate      2026-12-21_one_commit_signoff
+   SRAM hold           1,488 inputs at 50 ps at FF, estimate            hold buffers and SRAM clocks 15 ps ahead                                 1,788 hold buffers, met at FF, estimate      2026-12-22_release_1_1
    Stream input path   about 440 ps                                     (1,000 - 450 - 30 - 25 - 30) / 1.05                                      slack +152.2 ps                              2026-12-20_placed
    Stream output path  about 455 ps                                     (1,000 - 400 - 30 - 60 - 30) / 1.05                                      slack +250.6 ps                              2026-12-20_placed
-   Insertion delay     at most 350 ps at SS                             specification                                                            332.9 ps                                     scripts/check_clock.tcl
-   Skew                at most 80 ps                                    specification                                                            74.1 ps                                      scripts/check_clock.tcl
+   Insertion delay     at most 350 ps at SS                             specification                                                            323.0 ps                                     scripts/check_clock.tcl
+   Skew                at most 80 ps                                    specification                                                            66.5 ps                                      scripts/check_clock.tcl
    Fanout              at most 32 loads per register                    counted through buffers and inverters                                    29 on the routed design                      scripts/check_fanout.tcl
    SLVT                at most 25% of cells                             the SoC's leakage budget                                                 no SLVT cell                                 scripts/check_vt.tcl
    Column latency      11 of at most 16 edges                           section 5                                                                11 for 0 to 4 erasures                       test=decode
@@ -431,13 +452,13 @@ Table 13 gives the main sizes and margins, as planned and as measured on 2026-12
 
 The first synthesis settled the lane count (run 2026-12-20_synth_lanes). LANES = 2 gave 55,082 cells, of which 4,185 were buffers and ties, and LANES = 1 gave 45,467 cells, of which 42,057 were logic cells. Sign-off counts the planned size with buffers and ties aside. On that count LANES = 2 lies 2,897 cells above 48,000 and LANES = 1 lies 5,943 below, so LANES stays 2. Each lane adds about 9,600 cells, and LANES = 4 was not synthesized.
 
-The placed figures were taken after repair at SS with ideal clocks, placement parasitics, 5% derate on cells and nets and 10% on the SRAMs. The figures of run 2026-12-21_one_commit_signoff are the routed design's, with extracted parasitics, from sign-off or from the project's scripts as named.
+The placed figures were taken after repair at SS with ideal clocks, placement parasitics, 5% derate on cells and nets and 10% on the SRAMs. The figures of run 2026-12-22_release_1_1 are the routed design's, with extracted parasitics, from sign-off or from the project's scripts as named.
 
 The logic between two registers may take about 840 ps at SS. The 1,000 ps period loses 30 ps of setup uncertainty, about 60 ps of clock-to-output and 25 ps of setup, and the rest is divided by 1.05 for the 5% derate. Skew is not in this figure. The stages inside a lane are local and see little of it. The bank bus from the capture register to the lane input register (E1 to E2) spans the die, and with the full 80 ps of skew against it, about 760 ps remain for the wire and its repeaters. A GF(2^8) multiplier takes 250 to 300 ps with LVT cells, so a lane stage with one level of multiplication and its XOR sum leaves room for the wire and for the fanout of the slot constants.
 
 The macro's clock-to-output is about 220 ps on its typical-only view. With the 10% derate that such a view takes, it is about 250 ps, so the capture register at the macro's pins keeps most of the cycle for setup and skew. This is an estimate.
 
-Each SRAM input needs 50 ps of hold at FF on the typical-only model. The eight macros have 1,488 inputs, 138 on each 256x128 (128 data, 8 address and 2 enables) and 266 on each 256x256. Two to five hold buffers per input, placed in the channels, come to 3,000 to 7,400 cells, which the cell budget carries. Clocking the SRAM pins about 55 ps early instead would leave the register tree 25 ps and put the skew at 77 to 86 ps against 80 ps, so there is no clock offset. These figures are estimates.
+Each SRAM input needs 50 ps of hold at FF on the typical-only model. The eight macros have 1,488 inputs, 138 on each 256x128 (128 data, 8 address and 2 enables) and 266 on each 256x256. Clocking the SRAM pins about 55 ps early would leave the register tree 25 ps and put the skew at 77 to 86 ps against 80 ps. A lead of 15 ps instead keeps every SRAM inside the registers' own spread of arrivals: the ECO's balance moves an SRAM clock in steps of about 18 ps, so an SRAM lands at most 24 ps before the mean, where the registers reach 28 ps before it. With the kit's hold buffers, which give about 2.4 times a BUFx2's delay per area, the SRAM inputs took 1,788 hold buffers in release 1.1, against 5,983 BUFx2 in release 1.0 (runs 2026-12-22_sram_clock_lead and 2026-12-22_release_1_1). These figures are estimates.
 
 The stream ports are flop to flop with the inner decoder, and their delays (Tunny-OCE Interface Specification, section 1.2) count from the mean clock arrival at the port registers. A port register may sit 30 ps from the mean. The input path inside the block therefore has about 440 ps and the output path about 455 ps, as Table 13 derives, and both are short runs from the north band to the north edge. The ring ports and irq keep more than 5 ns inside the block.
 
@@ -532,7 +553,7 @@ An abort of Output that is accepted while the next sector's beat 0 waits in the 
 11.4 Project scripts
 --------------------
 
-Table 18 gives the project's own checks. The results on the final design are from run 2026-12-22_release_1_0_1, whose design is that of run 2026-12-21_one_commit_signoff, and each damaged input was made by the check's fault target of the Makefile on the final design of the same run or, for the floorplan, on its placed design. The read-back of the views failed on a copy of the views whose LEF had lost the irq pin, and again on a copy whose late SS model had the clock arcs of m_axis_tdata[0] 10 ps short, at those arcs alone (runs 2026-12-22_timing_models and 2026-12-22_release_1_0_1). The fanout check failed on real designs, which section 10 describes.
+Table 18 gives the project's own checks. The results on the final design are from run 2026-12-22_release_1_1. Each damaged input was made by the check's fault target of the Makefile on the final design of run 2026-12-21_one_commit_signoff or, for the floorplan, on its placed design; the fault targets were not run on release 1.1's design. The read-back of the views failed on a copy of the views whose LEF had lost the irq pin, and again on a copy whose late SS model had the clock arcs of m_axis_tdata[0] 10 ps short, at those arcs alone (runs 2026-12-22_timing_models and 2026-12-22_release_1_0_1). The fanout check failed on real designs, which section 10 describes.
 
 .. table:: Table 18  Project scripts
    :align: left
@@ -545,7 +566,7 @@ Table 18 gives the project's own checks. The results on the final design are fro
    tests/run_lanes.sh           lane bench for 0 to 4 erasures, and Decode at LANES 1, 2 and 4                     4 passed, lane latency 9 edges, Decode issue 4,096, 2,048 and 1,024 cycles
    scripts/check_floorplan.tcl  floorplan and scan targets on the placed design                                    9 passed, utilization 52.8%, aspect 1.18                                    failed with u_sb0 turned R0
    scripts/check_fanout.tcl     loads of every register through buffers and inverters                              passed, 29 loads at most                                                    failed on runs 2026-12-20_placed and _frozen_route
-   scripts/check_clock.tcl      insertion delay, skew and port registers at SS and FF                              insertion 332.9 ps, skew 74.1 ps, port registers +27.7 ps, all passed       failed with four delay cells ahead of one clock pin
+   scripts/check_clock.tcl      insertion delay, skew and port registers at SS and FF                              insertion 323.0 ps, skew 66.5 ps, port registers +25.6 ps, all passed       failed with four delay cells ahead of one clock pin
    scripts/check_vt.tcl         SLVT share                                                                         0% passed                                                                   failed with a third of the cells turned SLVT
    scripts/check_scan.tcl       chains, balance, lockups, synchronizer ends, scan enable                           5 passed, 8 chains of 1,412 flops                                           failed with the first lockup latch taken out
    scripts/check_layers.tcl     signal and supply layers                                                           2 passed, signals to M7                                                     failed with a signal wire on M8
@@ -553,7 +574,9 @@ Table 18 gives the project's own checks. The results on the final design are fro
    scripts/read_views.sh        the hand-off views read back, every port arc of the models against flat timing     PASS, 238 signal pins, 1,762 arcs, none over 2 ps optimistic                failed on the one SS arc made 10 ps short
    ===========================  =================================================================================  ==========================================================================  ======================================================
 
-The four-state simulation found m_axis_tlast unknown after reset, and m_axis_tlast is now reset. The Decode issue times at LANES 1, 2 and 4 meet 4,096 / LANES, and the lane latency of 9 edges and the two edges of the bank read give the 11 edges of section 5.
+The four-state simulation found m_axis_tlast unknown after reset, and m_axis_tlast is now reset.
+
+Some scripts measure without judging, for the run records: scripts/cell_classes.tcl and scripts/hold_classes.tcl count cells by the step that added them and hold buffers by the endpoint they delay, scripts/eco_hold_need.tcl and scripts/hold_moves.py count hold endpoints by extracted slack and compare two extractions endpoint by endpoint, and scripts/skew_contributors.tcl gives each clock sink's arrival by branch of the tree. scripts/power_groups.py groups sign-off's power by instance. The Decode issue times at LANES 1, 2 and 4 meet 4,096 / LANES, and the lane latency of 9 edges and the two edges of the bank read give the 11 edges of section 5.
 
 11.5 Not yet run
 ----------------

@@ -111,7 +111,18 @@ Attempt B made the timing-driven placement's repair virtual (-keep_resize_below_
 
 Attempt C adds to A a hold margin of 3 ps at the clock stage and at global route, in place of 10 ps. Section 4 shows the placement estimate within 3 ps of the extraction for nine endpoints in ten, and the ECO repairs the rest on the extraction with its own 10 ps. The clock stage then found 2,242 functional endpoints below the margin and inserted 2,625 hold buffers, the shift session 117, and global route 70. After global routing the design held 2,812 hold buffers (1,374 at SRAM inputs, 968 at scan inputs, 470 at register data), 4,423 fewer than release 1.0 at the same stage, with setup at +11.9 ps.
 
-7 Not run
+7 Attempt C routed, stopped in the ECO
+======================================
+
+Attempt C was then taken on from its global route through detailed routing and the ECO, at 6 threads. Detailed routing ended with 0 violations, so the HB cells' pins were reached. The ECO's first functional session found setup at +20.8 ps and hold at -8.5 ps at FF on the extraction, where release 1.0 had +57 ps of setup. The worst setup path ran from g_lane[0].u_lane.out_column[2] to u_column_issue.buffer_write_data[581], with no hold buffer on it. After the first round's repair the design held 61,541 cells, 4,482 hold buffers (all HB4xp67) and 9,551.2 um2 of cells. The round's route ended, and the second round's functional session then reported setup at -69.7 ps, hold at -3.0 ps and 4 slew violations, and stopped:
+
+.. code-block:: text
+
+   [ERROR FLW-0124] func repair stopped
+
+The build folder was lost with the machine before the session's log or the failing path was read, so the cause of the 90 ps fall in setup between the two extractions, and of the stop, is not known. The next builds repair setup in the ECO up to 30 ps and keep a second, plain-buffer pass for the hold paths whose setup cannot take a hold buffer, and each ECO round now writes its own report (reports/12_eco_N.rpt), so that a repeat shows its paths.
+
+8 Not run
 =========
 
-No routed design, ECO or sign-off was run with these changes in this run, so the targets of release 1.1 are not measured yet. The margins of each stage, the SRAM clock schedule and the skew's contributors were not changed or measured here beyond section 4.
+No sign-off was run with these changes in this run, so the targets of release 1.1 are not measured here. The margins of each stage, the SRAM clock schedule and the skew's contributors were not changed or measured here beyond section 4.
