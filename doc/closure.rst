@@ -10,7 +10,7 @@ Tunny-OCE Closure Note
 1 Result
 ========
 
-Tunny-OCE is **signed off**. The current release is 1.1, the commit that records run 2026-12-22_release_1_1. ``make signoff`` rebuilt it from a clean checkout at commit 15e1122 with an empty build folder in that run, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 28 checks passed, the lock compared, and six not applicable (frozen, antenna, rebuilt, levels, faults, record), and every own check passed. The release commit differs from 15e1122 in documents, scripts that no stage runs, signoff/pending and runs/signoff.csv as that run's ``--record`` wrote it.
+Tunny-OCE is **signed off**. The current release is 1.1, commit b7e1917. ``make signoff`` rebuilt it from a clean checkout at commit 15e1122 with an empty build folder in that run, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 28 checks passed, the lock compared, and six not applicable (frozen, antenna, rebuilt, levels, faults, record), and every own check passed. b7e1917 differs from 15e1122 in documents, scripts that no stage runs, signoff/pending and runs/signoff.csv as that run's ``--record`` wrote it. ``signoff run signoff/tunny_oce.toml --release`` on the same build, with the checkout at b7e1917 in the project's workspace, ended SIGNOFF PASS with 29 checks passed, the lock and the comparison with runs/signoff.csv (28 of 28 figures) included.
 
 Release 1.1 changes the flow's hold repair and clock stage only (section 5.1). The standard-cell area set for it, 9,400 um2, was missed at 9,518.1 um2 and stands in signoff/pending. Tunny-OCE Releases, Table 1, lists every release by its commit; release 1.0.1 (commit 879a800) stays buildable from its own commit.
 

@@ -28,7 +28,7 @@ A release of Tunny-OCE is one commit of the main line. It is signed off when ``m
                                                          the read-back compares every port arc; one    drop are estimates
                                                          clock arrival with its reference register;
                                                          layout unchanged
-   1.1      this     run 2026-12-22_release_1_1,         hold repaired with the kit's hold buffers     standard-cell area 9,518.1 um2 against the
+   1.1      b7e1917  run 2026-12-22_release_1_1,         hold repaired with the kit's hold buffers     standard-cell area 9,518.1 um2 against the
                      built at 15e1122                    and a 3 ps margin ahead of the ECO; SRAM      9,400 um2 set for the release (pending);
                                                          clocks 15 ps ahead of the registers; ECO      hold met by 2.5 ps at TT and 2.8 ps at FF;
                                                          setup repaired to 30 ps; 4,043 hold buffers,  an ECO with the HB cells can stack them on

@@ -146,12 +146,34 @@ scripts/skew_contributors.tcl gives the slow arrival of every clk sink by branch
 
 The skew of 66.5 ps runs from the accumulator's gated branch (256.6 ps, leaf clkbuf_leaf_12_accumulator_clock) to the buffer manager's (323.0 ps, leaf clkbuf_leaf_71_buffer_clock). Within the buffer manager's branch the leaves spread over 49.4 ps. Its latest leaf alone takes 63.8 ps from its parent (clkbuf_3_3_0_buffer_clock at 253.3 ps, leaf at 317.1 ps), where the other levels of that path take 23 to 48 ps: it is the leaf of the east channel's buffer registers that runs 320 to 326 ps in every run since 2026-12-21_clean_rehearsal. The SRAM clocks lie at 261.3 to 294.5 ps, inside the registers' spread, as the 15 ps lead intended. Release 1.0's extra 7.6 ps of skew was not taken apart, because its build was not kept.
 
-8 Release bars
+8 Slew buffers
 ==============
 
-After the figures were committed, a checkout of the release commit in the project's workspace, with its build folder linked to this run's, ran ``signoff run signoff/tunny_oce.toml --release -D build=build/flow -j 8``. Its result is in section 8 of the table of releases.
+scripts/slew_classes.tcl classes the 3,607 slew buffers of the final design by the net they repair: 1,998 on long feeds (at most 16 loads spread over more than 60 um), 782 on nets of more than 16 loads, 658 local, 82 on SRAM buses, 64 on scan nets and 23 on input ports, close to release 1.0's. The logs show that most of them are not slew repairs. The timing-driven global placement runs the resizer twice. Each time it repairs slew first and then buffers the nets of the timing paths again, taking out synthesis buffers and putting in its own:
 
-9 Not run
-=========
+.. code-block:: text
 
-The own checks' fault targets and the timing models' damaged read-back were not run on this design. The clock tree's buffer sizes, a smaller ECO hold margin and the slew buffers' classes were not changed. The ECO with plain hold buffers (commit da8d85b) was built separately and is not in this release.
+   [INFO RSZ-0038] Inserted 394 buffers in 176 nets.
+   [INFO GPL-0109] Timing-driven: repair_design, gcells created: 2390, deleted: 4627
+   [INFO RSZ-0038] Inserted 83 buffers in 49 nets.
+   [INFO GPL-0109] Timing-driven: repair_design, gcells created: 2874, deleted: 2079
+
+The second pass left 2,791 buffers of its own, named like slew buffers, of which 83 were inserted for slew. Detailed placement added 90 for slew, and global route 697 in two rounds (653 in 361 nets, then 44), the ECO 64. The class of long feeds is therefore mostly the placer's rebuffering of timing paths, against a setup view that its report gives as -450 ps before repair (GPL-0106), while the placed design after repair had +126 ps. Its cause was not taken further in this release.
+
+9 Release bars
+==============
+
+The figures, records and documents were committed as b7e1917, which differs from 15e1122 in documents, scripts that no stage runs, signoff/pending and runs/signoff.csv as this run's ``--record`` wrote it. A checkout of b7e1917 in the project's workspace, with its build folder linked to this run's, ran ``signoff run signoff/tunny_oce.toml --release -D build=build/flow -j 8 --out build/signoff/release`` in 19 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS tunny_oce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The pending list held the one row of the cell area, which is the project's own and not a check of the sign-off command.
+
+10 Not run
+==========
+
+The own checks' fault targets and the timing models' damaged read-back were not run on this design. The clock tree's buffer sizes, a smaller ECO hold margin and the placer's rebuffering were not changed. The ECO with plain hold buffers (commit da8d85b) was built separately and is not in this release.

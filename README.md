@@ -14,7 +14,7 @@ The picture is the final routed design of run 2026-12-22_release_1_1: the syndro
 
 ## Status
 
-The design is **signed off**. The current release is **1.1**, the commit that records run 2026-12-22_release_1_1, built at commit 15e1122. `make signoff` rebuilt it from a clean checkout at 15e1122 with an empty build folder in run 2026-12-22_release_1_1, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks, in 2 hours 50 minutes at 8 threads. The sign-off command ended **SIGNOFF PASS** (28 checks passed, the lock compared, six not applicable), and every project check passed. Release 1.1 recovers area and power at the causes of release 1.0's hold buffers: hold is repaired with the kit's hold buffers and a 3 ps margin ahead of the ECO, and the SRAM clocks run 15 ps ahead of the registers. It has 4,043 hold buffers instead of 10,562, 61,175 routed cells instead of 67,702, and 73.3 mW instead of 73.7 mW. Its standard-cell area, 9,518.1 um2 against 9,874.9 um2, misses the 9,400 um2 set for the release: that target stands in signoff/pending with its three attempts and its cause, the reroute of every net in the ECO, which keeps a 10 ps hold margin. doc/releases.rst lists every release by its commit, the run that signed it off, what changed and what stays open; release 1.0.1 (commit 879a800) stays buildable from its own commit.
+The design is **signed off**. The current release is **1.1, commit b7e1917**, built at commit 15e1122. `make signoff` rebuilt it from a clean checkout at 15e1122 with an empty build folder in run 2026-12-22_release_1_1, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks, in 2 hours 50 minutes at 8 threads. The sign-off command ended **SIGNOFF PASS** (28 checks passed, the lock compared, six not applicable), and every project check passed. `signoff run signoff/tunny_oce.toml --release` on that run's build, with the checkout at b7e1917, ended **SIGNOFF PASS** (29 checks passed, the lock and the comparison with runs/signoff.csv included). Release 1.1 recovers area and power at the causes of release 1.0's hold buffers: hold is repaired with the kit's hold buffers and a 3 ps margin ahead of the ECO, and the SRAM clocks run 15 ps ahead of the registers. It has 4,043 hold buffers instead of 10,562, 61,175 routed cells instead of 67,702, and 73.3 mW instead of 73.7 mW. Its standard-cell area, 9,518.1 um2 against 9,874.9 um2, misses the 9,400 um2 set for the release: that target stands in signoff/pending with its three attempts and its cause, the reroute of every net in the ECO, which keeps a 10 ps hold margin. doc/releases.rst lists every release by its commit, the run that signed it off, what changed and what stays open; release 1.0.1 (commit 879a800) stays buildable from its own commit.
 
 The RTL was frozen at commit 805e063. After the freeze it changed twice, each time for the fanout report of a routed run: the column issue's group and retry selects (commit 160420a) and the SRAM ownership copies (commit f93ad4a) drove 32 functional loads and the next flop's scan input. Tunny-OCE is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply.
 
