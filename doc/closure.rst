@@ -128,7 +128,7 @@ Release 1.0 grew from 55,896 synthesized cells to 67,702 routed ones, with 10,56
    Skew (ps)                  74.1          66.5          at most 75       yes
    =========================  ============  ============  ===============  ======
 
-The area is limited by the ECO. It routes every net again, because routing the changed nets alone stopped on DRT-1231, and that reroute moves the hold slack of a few endpoints in a thousand by 7 ps or more, so the ECO keeps a 10 ps hold margin. In release 1.1 it added 2,060 cells and 215.9 um2 to the routed design, 1,991 of them hold buffers. In a second build of the same flow, the ECO's repair put five HB4xp67 in series on the path to u_sb1's ce_in, which routed 69.7 ps short of setup (run 2026-12-22_hold_buffers_routed). The released build has no such chain, and a build whose ECO repairs hold with plain buffers only was run to measure that fix.
+The area is limited by the ECO. It routes every net again, because routing the changed nets alone stopped on DRT-1231, and that reroute moves the hold slack of a few endpoints in a thousand by 7 ps or more, so the ECO keeps a 10 ps hold margin. In release 1.1 it added 2,060 cells and 215.9 um2 to the routed design, 1,991 of them hold buffers. In a second build of the same flow, the ECO's repair put five HB4xp67 in series on the path to u_sb1's ce_in, which routed 69.7 ps short of setup (run 2026-12-22_hold_buffers_routed). The released build has no such chain. A build whose ECO repairs hold with plain buffers only came out with equal setup but 5,333 hold buffers and 62,465 cells, over the targets of the release, and is not taken in (run 2026-12-22_eco_plain_hold).
 
 6 Views
 =======

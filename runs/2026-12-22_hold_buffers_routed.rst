@@ -110,7 +110,7 @@ All five HB4xp67 on it (hold9141 to hold9145) were put there by the first round'
 4 Fix
 =====
 
-Commit da8d85b makes the ECO repair hold with plain buffers only. The HB cells stay in the repairs before routing, where the detailed route and the ECO's extraction see every one of them: the extracted setup of this run before the ECO was +20.8 ps with 2,798 of them in place. A third clean build at da8d85b was started to measure it. Meanwhile the clean build at 15e1122, whose ECO still used the HB cells, routed its second round at +40.0 ps without such a chain and was signed off (run 2026-12-22_release_1_1), so main was returned to that flow (commit e5862f7) and release 1.1 carries it, with this failure listed as a known weakness.
+Commit da8d85b makes the ECO repair hold with plain buffers only. The HB cells stay in the repairs before routing, where the detailed route and the ECO's extraction see every one of them: the extracted setup of this run before the ECO was +20.8 ps with 2,798 of them in place. A third clean build at da8d85b measured it (run 2026-12-22_eco_plain_hold): equal setup, but 5,333 hold buffers and 62,465 cells. Meanwhile the clean build at 15e1122, whose ECO still used the HB cells, routed its second round at +40.0 ps without such a chain and was signed off (run 2026-12-22_release_1_1), so main was returned to that flow (commit e5862f7) and release 1.1 carries it, with this failure listed as a known weakness.
 
 5 Not run
 =========

@@ -176,4 +176,4 @@ The pending list held the one row of the cell area, which is the project's own a
 10 Not run
 ==========
 
-The own checks' fault targets and the timing models' damaged read-back were not run on this design. The clock tree's buffer sizes, a smaller ECO hold margin and the placer's rebuffering were not changed. The ECO with plain hold buffers (commit da8d85b) was built separately and is not in this release.
+The own checks' fault targets and the timing models' damaged read-back were not run on this design. The clock tree's buffer sizes, a smaller ECO hold margin and the placer's rebuffering were not changed. The ECO with plain hold buffers (commit da8d85b) was built separately (run 2026-12-22_eco_plain_hold) and is not in this release.

@@ -49,7 +49,7 @@ Table 1 gives each target against its measured figure, from run 2026-12-22_relea
 | Coverage | 90% of lines and branches | 100% and 99.50% | `signoff run` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; the four survivors' unit rules are checked by tests/design_rules/run.sh | `signoff run` |
 
-Closed: the specification, the reference model, the RTL and its testbench, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets and the die area, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup and hold in both modes at every corner, the clock targets (insertion, skew, port registers), slew and capacitance, the scan ports' budgets, register fanout, the SLVT share, the scan chains, the four-state reset check, the hand-off views, each read back, with timing models within 2 ps of flat timing on every port arc, and every target of release 1.1 but one. Open: the standard-cell area of release 1.1, 118.1 um2 over its 9,400 um2 (signoff/pending). Thin margins and what was not run are listed in doc/closure.rst, section 7. Hold is met by 2.5 ps at TT and 2.8 ps at FF, and the worst hold path at every corner is a scan hop. In one build the ECO's hold repair put five HB4xp67 in series on one SRAM input path, which routed 69.7 ps short of setup and stopped the ECO (run 2026-12-22_hold_buffers_routed); the released build has no such path, and an ECO that repairs hold with plain buffers only is being measured. The power, the IR drop and every SRAM path rest on typical-only SRAM views and are estimates.
+Closed: the specification, the reference model, the RTL and its testbench, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets and the die area, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup and hold in both modes at every corner, the clock targets (insertion, skew, port registers), slew and capacitance, the scan ports' budgets, register fanout, the SLVT share, the scan chains, the four-state reset check, the hand-off views, each read back, with timing models within 2 ps of flat timing on every port arc, and every target of release 1.1 but one. Open: the standard-cell area of release 1.1, 118.1 um2 over its 9,400 um2 (signoff/pending). Thin margins and what was not run are listed in doc/closure.rst, section 7. Hold is met by 2.5 ps at TT and 2.8 ps at FF, and the worst hold path at every corner is a scan hop. In one build the ECO's hold repair put five HB4xp67 in series on one SRAM input path, which routed 69.7 ps short of setup and stopped the ECO (run 2026-12-22_hold_buffers_routed); the released build has no such path. An ECO that repairs hold with plain buffers only was built as well (run 2026-12-22_eco_plain_hold): setup came out equal, but it needed 5,333 hold buffers and 62,465 cells, over the release's targets, so it is not taken in. The power, the IR drop and every SRAM path rest on typical-only SRAM views and are estimates.
 
 ## Hand-off
 
