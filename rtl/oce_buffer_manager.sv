@@ -1134,15 +1134,16 @@ module oce_buffer_manager (
   logic [23:0]              skid_user;
   logic                     skid_last;
 
-  assign output_offer      = skid_valid || push;
-  assign output_free       = !m_axis_tvalid || m_axis_tready;
-  assign output_valid_next = !output_free || output_offer;
-
-  // A first beat still in the skid entry when an abort is accepted has not
-  // been presented, so its sector has not started. It is dropped, and
+  // A first beat in the skid entry or pushed on the edge that accepts an
+  // abort has not been presented, so its sector has not started. It is
+  // dropped, even when the output register is free to take it, and
   // first_dropped holds the stream at the sector boundary.
   assign first_drop = pass_abort && ((skid_valid && skid_user[17]) || (push && (stream_beat == 9'd0)));
-  assign skid_keep  = !output_free && output_offer && !first_drop;
+
+  assign output_offer      = skid_valid || push;
+  assign output_free       = !m_axis_tvalid || m_axis_tready;
+  assign output_valid_next = !output_free || (output_offer && !first_drop);
+  assign skid_keep         = !output_free && output_offer && !first_drop;
 
   always_ff @(posedge clk) begin
     if (!reset_n_copy[5]) begin
@@ -1154,7 +1155,7 @@ module oce_buffer_manager (
       skid_valid    <= skid_keep;
       if (output_end || start_output) begin
         first_dropped <= 1'b0;
-      end else if (!output_free && first_drop) begin
+      end else if (first_drop) begin
         first_dropped <= 1'b1;
       end
     end

@@ -52,7 +52,8 @@ module oce_ring_node #(
   localparam logic [2:0] RESULT_DROPPED   = 3'd6;
 
   // Mirror words: STATUS, PASS_COUNT, DECODE_CYCLES, DECODE_LATENCY,
-  // DECODE_UNSOLVED, SLOT0..SLOT5
+  // DECODE_UNSOLVED, SLOT0..SLOT5. The upper byte of the DECODE_LATENCY
+  // word carries the count of passes that ended abnormally.
   localparam int WORDS = 11;
 
   typedef enum logic [1:0] {
@@ -154,7 +155,9 @@ module oce_ring_node #(
     end
   end
 
-  assign header_not_ready = !ring_in_data[15] && (|(header_select & CORE_BACKED)) && !mirror_valid;
+  // The node's copy of the core reset clears at once, while mirror_valid
+  // falls only on the next edge, so both decide a read
+  assign header_not_ready = !ring_in_data[15] && (|(header_select & CORE_BACKED)) && !(mirror_valid && core_reset_ring_n);
 
   always_ff @(posedge ring_clk) begin
     if (ring_clear) begin
@@ -253,7 +256,7 @@ module oce_ring_node #(
   assign register_value[7]  = {13'd0, irq_status};
   assign register_value[8]  = {13'd0, irq_enable};
   assign register_value[9]  = mirror[2];
-  assign register_value[10] = mirror[3];
+  assign register_value[10] = {8'd0, mirror[3][7:0]};
   assign register_value[11] = mirror[4];
 
   for (genvar k = 0; k < 6; k++) begin : g_slot_value
@@ -341,6 +344,7 @@ module oce_ring_node #(
   logic        snapshot_taken;
   logic        compare_armed;
   logic [15:0] previous_pass_count;
+  logic [7:0]  previous_abnormal_ends;
   logic        pass_moved;
 
   assign snapshot_take = snapshot_request_ring && !snapshot_ack && core_reset_ring_n;
@@ -365,19 +369,20 @@ module oce_ring_node #(
 
   always_ff @(posedge ring_clk) begin
     if (snapshot_take) begin
-      mirror              <= snapshot_data;
-      previous_pass_count <= mirror[1];
+      mirror                 <= snapshot_data;
+      previous_pass_count    <= mirror[1];
+      previous_abnormal_ends <= mirror[3][15:8];
     end
   end
 
   assign pass_moved = snapshot_taken && compare_armed && mirror[1] != previous_pass_count;
 
   // Interrupts: a pass ended when PASS_COUNT moves between two snapshots
-  // of the same core run
+  // of the same core run, abnormally when the abnormal-end count moves too
   always_comb begin
     irq_set    = '0;
     irq_set[0] = pass_moved;
-    irq_set[1] = pass_moved && (mirror[0][11] || mirror[0][14]);
+    irq_set[1] = pass_moved && mirror[3][15:8] != previous_abnormal_ends;
     irq_set[2] = command_dropped || (command_ended && command_outcome != RESULT_ACCEPTED);
     irq_clear  = '0;
     if (register_write && packet_select[7]) begin

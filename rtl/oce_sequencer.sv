@@ -169,11 +169,17 @@ module oce_sequencer #(
   logic        restrict_set;
   logic        restrict_clear;
   logic [15:0] passes_ended;
+  logic        abnormal_end;
+  logic [7:0]  abnormal_ends;
 
   assign unit_pass      = running_code != DECODE;
   assign pass_finish    = busy && (unit_pass ? (ending && accumulator_idle && buffer_idle) : decode_done);
   assign restrict_set   = (pass_abort && running_code != OUTPUT) || (busy && framing_error);
   assign restrict_clear = pass_finish && (running_code == INGEST || running_code == ENCODE) && !aborted && !framing_seen;
+
+  // The node raises IRQ_STATUS[1] from this count rather than from STATUS,
+  // because a start decided before the next snapshot clears STATUS[14:11]
+  assign abnormal_end   = framing_seen || aborted || pass_abort || framing_error;
 
   always_ff @(posedge clk) begin
     if (!reset_tree_n) begin
@@ -183,6 +189,7 @@ module oce_sequencer #(
       running_code   <= 3'd0;
       restricted     <= 1'b1;
       passes_ended   <= '0;
+      abnormal_ends  <= '0;
     end else begin
       restricted <= restrict_set || (restricted && !restrict_clear);
       if (pass_start) begin
@@ -195,6 +202,7 @@ module oce_sequencer #(
         ending         <= 1'b0;
         decode_running <= 1'b0;
         passes_ended   <= passes_ended + 16'd1;
+        abnormal_ends  <= abnormal_ends + 8'(abnormal_end);
       end else if (busy && unit_pass && pass_end) begin
         ending <= 1'b1;
       end
@@ -408,6 +416,7 @@ module oce_sequencer #(
     status_snapshot[31:16]     = passes_ended;
     status_snapshot[44:32]     = decode_cycles;
     status_snapshot[55:48]     = decode_latency;
+    status_snapshot[63:56]     = abnormal_ends;
     status_snapshot[76:64]     = decode_unsolved;
     for (int k = 0; k < 6; k++) begin
       status_snapshot[80+16*k +: 9] = {slot_valid[k], slot_index[8*k +: 8]};
