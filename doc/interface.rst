@@ -13,14 +13,14 @@ Tunny-OCE Interface Specification
 1.1 Port list
 -------------
 
-Tunny-OCE has two 64-bit AXI4-Stream ports on the core clock, a 16-bit register ring and an interrupt on the ring clock, and the scan ports. Table 1 lists every port. The top module is tunny_oce with the parameter LANES.
+Tunny-OCE has two 64-bit AXI4-Stream ports on the core clock, a 16-bit register ring and an interrupt on the ring clock, and the scan ports. Table 1 lists every port. The top module is tunny_oce with the parameter LANES. Every figure given in ring_clk cycles holds for ring_clk at most 100 MHz with clk at 1.0 GHz, at any phase between the two.
 
 .. table:: Table 1  Ports
    :align: left
 
-   ==============  =========  =====  ============  ================================
+   ==============  =========  =====  ============  =========================================
    Port            Direction  Width  Clock         Meaning
-   ==============  =========  =====  ============  ================================
+   ==============  =========  =====  ============  =========================================
    clk             in         1                    core clock, 1.0 GHz
    rst_n           in         1      asynchronous  core reset, active low
    s_axis_tvalid   in         1      clk           input beat valid
@@ -43,7 +43,7 @@ Tunny-OCE has two 64-bit AXI4-Stream ports on the core clock, a 16-bit register 
    scan_en         in         1                    0 in func mode, 1 in shift mode
    scan_in         in         8      shift clock   scan chain inputs, held at 0 in func mode
    scan_out        out        8      shift clock   scan chain outputs
-   ==============  =========  =====  ============  ================================
+   ==============  =========  =====  ============  =========================================
 
 1.2 Port timing
 ---------------
@@ -88,9 +88,9 @@ Both streams carry TVALID, TREADY, a 64-bit TDATA, a 24-bit TUSER and TLAST, and
 2.2 Input
 ---------
 
-s_axis_tready is 1 exactly while an Ingest, Update or Encode takes beats, with no gap between sectors, so a sector takes 512 cycles when TVALID stays 1. It is 0 while no input pass runs and while the core is in reset. It is decided from the beat at the ports, and it falls on the edge that completes the handshake of the pass's last beat, which is the TLAST beat of its last counted sector, or of a beat that breaks the framing, so no beat is taken after either. s_axis_tready also falls on the edge at which the core accepts an abort of an input pass, and a beat whose handshake completes on that edge is dropped. Every beat taken is held in a register for one edge before framing and slot allocation act on it, and its writes and the end of the pass follow from there. An input pass whose stream runs out before its sector count keeps s_axis_tready at 1 and stays busy until more beats or an abort arrive.
+s_axis_tready is 1 exactly while an Ingest, Update or Encode takes beats, with no gap between sectors, so a sector takes 512 cycles when TVALID stays 1. It rises on the edge at which the core accepts an Ingest, Update or Encode. It is 0 while no input pass runs and while the core is in reset. It is decided from the beat at the ports, and it falls on the edge that completes the handshake of the pass's last beat, which is the TLAST beat of its last counted sector, or of a beat that breaks the framing, so no beat is taken after either. s_axis_tready also falls on the edge at which the core accepts an abort of an input pass, and a beat whose handshake completes on that edge is dropped. Every beat taken is held in a register for one edge before framing and slot allocation act on it, and its writes and the end of the pass follow from there. An input pass whose stream runs out before its sector count keeps s_axis_tready at 1 and stays busy until more beats or an abort arrive.
 
-The input is unaligned after a core reset, after an abort of an input pass and after a framing error. While an input pass runs on an unaligned input, every beat is taken and dropped until one has TUSER[17] = 1. That beat is beat 0 of a sector and is checked like any beat 0, and the input is aligned from then on. Dropped beats do not count as sectors. A pass that ends normally leaves the input aligned.
+The input is unaligned after a core reset, after an abort of an input pass and after a framing error. An abort accepted after the last beat of an input pass leaves the input aligned. While an input pass runs on an unaligned input, every beat is taken and dropped until one has TUSER[17] = 1. That beat is beat 0 of a sector and is checked like any beat 0, and the input is aligned from then on. Dropped beats do not count as sectors. A pass that ends normally leaves the input aligned.
 
 2.3 Framing errors
 ------------------
@@ -115,7 +115,7 @@ The offending beat completes its handshake and is dropped, and s_axis_tready fal
 
 m_axis_tvalid is 0 while no Output runs and while the core is in reset. An Output presents the allocated slots in slot order, 512 beats each, with the slot's index in TUSER[15:8] and TUSER[16] = 0. With m_axis_tready held at 1 it sends one beat per cycle with no gap between sectors. The output stage holds two beats, the output register that drives m_axis_* and a skid entry behind it. A beat waits in the skid entry only while the beat in the output register is held by m_axis_tready at 0. The pass stays busy for a few edges after the edge that transfers the last beat of the last slot (section 5.3). With no slot allocated it presents nothing and ends at once.
 
-A sector has started once its beat 0 has been presented on m_axis_tvalid. After the core accepts an abort of Output, a started sector is finished through TLAST under back-pressure, and no further sector is presented. A beat 0 that waits unseen in the skid entry when the abort is accepted is dropped, and the pass ends at the sector boundary. A core reset clears m_axis_tvalid at once, even in mid-sector. The receiver must then drop the partial sector, and the next sector it receives starts with TUSER[17] = 1.
+A sector has started once its beat 0 has been presented on m_axis_tvalid. After the core accepts an abort of Output, a started sector is finished through TLAST under back-pressure, and no further sector is presented. A beat 0 that has not been presented when the abort is accepted is dropped, whether it waits in the skid entry or would load the output register on the accepting edge, and the pass ends at the sector boundary. A core reset clears m_axis_tvalid at once, even in mid-sector. The receiver must then drop the partial sector, and the next sector it receives starts with TUSER[17] = 1.
 
 3 Register ring
 ===============
@@ -160,7 +160,7 @@ Every word the node takes leaves on ring_out_valid and ring_out_data, which are 
 
 A write takes effect on the edge that takes its data word. A read returns the register's value as it stands before that edge. Writes to read-only registers and to unused addresses are served and ignored, and reads of unused addresses return 0.
 
-The node answers reads of core registers as not ready from the moment rst_n falls until the first status snapshot after both the core and the node have been released. The node's copy of the core reset clears asynchronously, so this starts without delay. After the later of the two releases the first snapshot arrives within 16 ring_clk cycles. A COMMAND write is refused as not ready only while the core is in reset.
+The node answers reads of core registers as not ready from the moment rst_n falls until the first status snapshot after both the core and the node have been released. The node's copy of the core reset clears asynchronously, so this starts without delay. After the later of the two releases the first snapshot arrives within 16 ring_clk cycles, counted from the later rising edge of rst_n and ring_rst_n. A read is judged at its header. A packet whose header leaves not ready carries 0, and one whose header leaves ready carries the last snapshot taken before its data word, even if rst_n has fallen in between. A COMMAND write is refused as not ready only while the node's copy of the core reset is low, which it is until the second ring_clk edge after rst_n rises. A COMMAND write taken on the first ring_clk edge at which rst_n is high therefore ends with result 5, and one taken on the second runs.
 
 3.3 Ring reset
 --------------
@@ -193,11 +193,11 @@ Registers are 16 bits wide, and unused bits read 0. Table 7 gives the map. Regis
    0x09          DECODE_CYCLES    read, core              0x0000             last Decode, edges after the accepting edge up to the last issue's E0
    0x0A          DECODE_LATENCY   read, core              0x0000             last Decode, edges from the first column's E0 to its lane output register, 0 if none issued
    0x0B          DECODE_UNSOLVED  read, core              0x0000             last Decode, unsolved columns among those issued
-   0x10 to 0x15  SLOT0 to SLOT5   read, core              0x0000             slot k, [7:0] index, [8] valid
+   0x10 to 0x15  SLOT0 to SLOT5   read, core              0x0000             slot k, [7:0] index, [8] valid, and 0x0000 once an Ingest or Encode clears it
    others        none             read                    0x0000             unused
    ============  ===============  ======================  =================  ===========================================================================================
 
-COMMAND reads back the last code written to it, including one that was dropped. The meaning of the Decode counters is given in the Tunny-OCE Specification, section 6.
+COMMAND reads back the last code written to it, including one that was dropped. The meaning of the Decode counters is given in the Tunny-OCE Specification, section 6. While a Decode runs, each counter holds the earlier Decode's figure until the running one's is complete.
 
 4.2 Fields
 ----------
@@ -288,14 +288,14 @@ The core checks a command in a fixed order. An abort is always accepted. Any oth
    6       dropped, written while a command was pending
    ======  ============================================
 
-A pass stays busy for a few edges after its last beat or its last SRAM write, while its end passes through the units. Busy falls within 16 core cycles after the last beat or the last write, whichever comes later. An Output stays busy for about four edges after the edge that transfers its last beat. The testbench found a Decode still busy 13 core cycles after its last column issue at LANES 2 (15 at LANES 1 and 7 at LANES 4). A start decided while a pass is busy is refused with result 2, so software should start the next pass only after the pass-end interrupt (section 6).
+A pass stays busy for a few edges after its last beat or its last SRAM write, while its end passes through the units. Busy falls within 16 core cycles after the last beat of an input pass, the last transfer of an Output and the last column issue of a Decode, whichever ends the pass. A start decided while a pass is busy is refused with result 2, so software should start the next pass only after the pass-end interrupt (section 6).
 
 A COMMAND write while a command is pending is dropped. COMMAND takes the written code, but the pending command keeps the code it carries. Result 6 is stored and IRQ_STATUS[2] is set on the edge that takes the write. The pending command goes on, and its own result replaces the 6 when it completes. When the drop and the completion fall on the same edge, the completed command's result is stored. A COMMAND write while the core is in reset sends no request and ends with result 5 one cycle later. A command pending when rst_n falls also ends with result 5, within one cycle, whether or not the core had taken it, and the core never takes it after its release.
 
 6 Interrupt
 ===========
 
-IRQ_STATUS collects the events of Table 9. The node sees a pass end when the PASS_COUNT of a snapshot differs from that of the one before, and it sets bit [1] as well when that snapshot's STATUS shows a framing error or an abort. The first snapshot after a reset of either domain only initializes this comparison. A pass end reaches IRQ_STATUS within 16 ring_clk cycles of the core edge at which the pass ends. Bit [2] is set no later than one cycle after a result of 2 to 6 is stored.
+IRQ_STATUS collects the events of Table 9. The node sees a pass end when the PASS_COUNT of a snapshot differs from that of the one before. The core also counts the passes that end with a framing error or by an abort and sends that count with every snapshot, and the node sets bit [1] as well when the count differs from that of the snapshot before. Bit [1] therefore stands even when the next pass has started, and cleared STATUS[14:11], before the snapshot. The first snapshot after a reset of either domain only initializes this comparison. A pass end reaches IRQ_STATUS within 16 ring_clk cycles of the core edge at which the pass ends. Bit [2] is set no later than one cycle after a result of 2 to 6 is stored.
 
 Writing 1 to a bit of IRQ_STATUS clears it, and writing 0 leaves it. An event that sets a bit on the same edge as a write that clears it wins, and the bit stays 1.
 
@@ -326,17 +326,17 @@ Table 13 gives the outcome wherever two requests can meet on one address or reso
 .. table:: Table 13  Requests that meet
    :align: left
 
-   =====================================================================  ====================================================================================================================================================================
+   =====================================================================  ===========================================================================================================================================================================
    Case                                                                   Outcome
-   =====================================================================  ====================================================================================================================================================================
+   =====================================================================  ===========================================================================================================================================================================
    start of any pass while a pass is busy, drain included                 refused with result 2, the running pass is not affected
    start decided within 16 core cycles after a pass's last beat or write  refused with result 2 while that pass is still busy, accepted once busy has fallen (section 5.3)
    abort while no pass is busy                                            result 1, nothing else changes and no pass is counted
    abort during Ingest, Encode or Update                                  result 1, s_axis_tready falls on the accepting edge and a beat taken on that edge is dropped, the pass ends aborted after its drain, input unaligned, restricted set
    abort during Decode                                                    result 1, issue stops, the pass ends aborted after its drain, restricted set
    abort during Output                                                    result 1, a started sector is finished through TLAST, the pass ends aborted, restricted unchanged
-   abort during Output with the next beat 0 waiting in the skid entry     result 1, that beat is dropped and never presented, the pass ends aborted at the sector boundary
-   abort while a pass drains after its last beat or last issue            result 1, the data written stands, and the pass ends aborted after its drain with the restricted state as for an abort of that pass
+   abort during Output before the next beat 0 is presented                result 1, that beat is dropped and never presented, the pass ends aborted at the sector boundary
+   abort while a pass drains after its last beat or last issue            result 1, the data written stands, an input pass leaves the input aligned, and the pass ends aborted after its drain with the restricted state as for an abort of that pass
    Decode, Output or Update start in the restricted state                 refused with result 3
    COMMAND write while a command is pending                               dropped, result 6 and IRQ_STATUS[2] on the edge of the write, the pending command's result replaces 6 when it completes and wins if both fall on one edge
    SECTOR_COUNT write while a command is pending                          written, the pending command keeps the count it carries
@@ -356,4 +356,4 @@ Table 13 gives the outcome wherever two requests can meet on one address or reso
    IRQ_STATUS write of 1 on the edge at which an event sets the same bit  the new event wins and the bit stays 1
    read of a core register while a snapshot arrives                       returns the old or the new snapshot whole, the order is free
    both resets at once                                                    each acts as it does alone, and they may be released in either order
-   =====================================================================  ====================================================================================================================================================================
+   =====================================================================  ===========================================================================================================================================================================

@@ -49,7 +49,7 @@ A read recovery runs Ingest, Decode and Output, then Update, Decode and Output f
 2.2 Ingest and the slots
 ------------------------
 
-The failed-sector buffer has six slots. An Ingest clears every slot and the unstored count u at its start. Every sector of the pass then enters the syndromes. The first sector of the pass, whatever it is, writes every syndrome word and every flag word with the read data taken as zero, so the syndromes start from zero and no flag or solved bit outlives its group.
+The failed-sector buffer has six slots. An Ingest clears every slot and the unstored count u at its start, and a cleared slot reads 0x0000. Every sector of the pass then enters the syndromes. The first sector of the pass, whatever it is, writes every syndrome word and every flag word with the read data taken as zero, so the syndromes start from zero and no flag or solved bit outlives its group.
 
 A slot is allocated at beat 0 of each sector whose header marks it failed, in arrival order. It records the sector index. The sector's symbols go to the slot's half of a buffer word, and its erasure flags go to the slot's bit of the flag bytes. Allocation is contiguous from slot 0. The locator X = alpha^s of each slot and its inverse powers X^-1, X^-2 and X^-3 are computed as the slot is allocated, so a Decode needs no set-up cycles.
 
@@ -95,21 +95,21 @@ Update takes new hard decisions for the stored sectors. For a sector whose index
 2.6 Encode
 ----------
 
-An Encode allocates slots 0 to 3 to the indices 0 to 3 at its start, clears slots 4 and 5 and sets u to zero. During its first sector every flag byte is written as 0x0F, which flags the four parity slots, and u_buf0 and u_buf1 are written with zero at every address. The data sectors enter the syndromes as in Ingest, and the failed bit is ignored. Every column then has f = 4, so the following Decode solves the parity symbols as erasures with a zero prior, and the Output returns the four parity sectors in index order.
+An Encode allocates slots 0 to 3 to the indices 0 to 3 at its start, clears slots 4 and 5, which then read 0x0000, and sets u to zero. During its first sector every flag byte is written as 0x0F, which flags the four parity slots, and u_buf0 and u_buf1 are written with zero at every address. The data sectors enter the syndromes as in Ingest, and the failed bit is ignored. Every column then has f = 4, so the following Decode solves the parity symbols as erasures with a zero prior, and the Output returns the four parity sectors in index order.
 
 2.7 Refused and unstored sectors
 --------------------------------
 
 A sector is refused when its index is 255 in any pass, when it is failed in Ingest and a slot already holds its index, or when its index is 0 to 3 in Encode. A refused sector gets no slot, sets the status bit index_refused, enters the syndromes as zero and counts toward the sector count. A sector that is not failed is never refused for a held index, and repeated indices among good sectors are taken as given.
 
-A failed sector that arrives in Ingest while all six slots are held is not stored. Its symbols still enter the syndromes, and u counts it, saturating at 5. The status bit overflow is set while u is above zero. The column rule of section 2.3 then reserves a spare coefficient for each unstored sector.
+A failed sector that arrives in Ingest while all six slots are held is not stored. Refusal is decided first, so a failed sector whose index a slot already holds is refused even when all six slots are held. Its symbols still enter the syndromes, and u counts it, saturating at 5. The status bit overflow is set while u is above zero. The column rule of section 2.3 then reserves a spare coefficient for each unstored sector.
 
 2.8 Framing and alignment
 -------------------------
 
 Sectors are framed by a beat counter, TLAST and the first-beat marker TUSER[17]. The conditions of a framing error are given in the Tunny-OCE Interface Specification, section 2.3. A framing error drops the offending beat and ends the pass with the framing error status after its drain. It leaves the input unaligned and sets the restricted state.
 
-The input is also unaligned after a core reset and after an abort of an input pass. While an input pass runs on an unaligned input, beats are taken and dropped until one carries the first-beat marker. That beat is taken as beat 0 and checked like any beat 0, and the input is aligned from then on. Dropped beats do not count as sectors. After a normal end the input stays aligned at a sector boundary.
+The input is also unaligned after a core reset and after an abort of an input pass that is accepted before the pass's last beat. An abort accepted after the last beat leaves the input aligned. While an input pass runs on an unaligned input, beats are taken and dropped until one carries the first-beat marker. That beat is taken as beat 0 and checked like any beat 0, and the input is aligned from then on. Dropped beats do not count as sectors. After a normal end the input stays aligned at a sector boundary.
 
 Syndromes are updated beat by beat, and a flag or buffer word, which covers two beats, is written after the second. A pass that ends between the two beats of a word drops that half word. Only the block sees this, because the restricted state then forces a new Ingest or Encode.
 
@@ -123,7 +123,7 @@ The pass ends when it is no longer busy. PASS_COUNT then advances and the end go
 2.10 Abort
 ----------
 
-An abort is always accepted, and Table 3 gives its effect on each pass. An aborted pass counts in PASS_COUNT and sets the aborted status bit. An abort while no pass is busy changes nothing else and does not count as a pass. An abort that arrives while a pass drains, after its last beat has been taken or its last column issued, finds nothing left to stop. The data written stands, but the pass still ends as aborted and sets the restricted state as Table 3 gives.
+An abort is always accepted, and Table 3 gives its effect on each pass. An aborted pass counts in PASS_COUNT and sets the aborted status bit. An abort while no pass is busy changes nothing else and does not count as a pass. An abort that arrives while a pass drains, after its last beat has been taken or its last column issued, finds nothing left to stop. The data written stands and an input pass leaves the input aligned, but the pass still ends as aborted and sets the restricted state as Table 3 gives.
 
 .. table:: Table 3  Abort
    :align: left
@@ -286,7 +286,7 @@ The testbench reads these registers after each Decode and prints them as FIGURE 
 7.1 Clocks
 ----------
 
-Table 10 lists the clocks. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock in every mode, and hold also closes at the FF corner.
+Table 10 lists the clocks. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock in every mode, and hold also closes at the FF corner. Every figure given in ring_clk cycles holds for ring_clk at most 100 MHz with clk at 1.0 GHz, at any phase between the two.
 
 .. table:: Table 10  Clocks
    :align: left
