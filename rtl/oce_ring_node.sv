@@ -139,7 +139,6 @@ module oce_ring_node #(
   logic                 header_not_ready;
   logic                 packet_ours;
   logic                 packet_write;
-  logic                 packet_not_ready;
   logic [REGISTERS-1:0] packet_select;
   logic                 mirror_valid;
   logic                 register_write;
@@ -173,9 +172,8 @@ module oce_ring_node #(
 
   always_ff @(posedge ring_clk) begin
     if (ring_in_valid && expect_header) begin
-      packet_write     <= ring_in_data[15];
-      packet_select    <= header_select;
-      packet_not_ready <= header_not_ready;
+      packet_write  <= ring_in_data[15];
+      packet_select <= header_select;
     end
   end
 
@@ -190,7 +188,7 @@ module oce_ring_node #(
         forward_data[13] = header_not_ready;
       end
     end else if (packet_ours && !packet_write) begin
-      forward_data = packet_not_ready ? 16'd0 : read_value;
+      forward_data = ring_out_data[13] ? 16'd0 : read_value;
     end
   end
 
@@ -205,8 +203,16 @@ module oce_ring_node #(
     end
   end
 
+  // header_not_ready follows the asynchronous core reset, so it is sampled
+  // by one flop only. ring_out_data holds the sent header until the data
+  // word, which takes its not-ready decision from there, so the two words
+  // agree even when rst_n falls close to a ring edge.
   always_ff @(posedge ring_clk) begin
-    ring_out_data <= forward_data;
+    if (ring_clear) begin
+      ring_out_data <= '0;
+    end else if (ring_in_valid) begin
+      ring_out_data <= forward_data;
+    end
   end
 
   // Outputs fall with the asynchronously asserted ring reset
