@@ -55,6 +55,12 @@ OP_CAPABILITY = 0x1C
 OP_COMMAND_RESULT = 0x1D
 OP_COMMAND_PAIR = 0x1E
 OP_OUTPUT_HELD = 0x1F
+OP_RESET_READ = 0x20
+OP_OUTPUT_ABORT = 0x21
+OP_SECTORS_SENT = 0x22
+OP_INPUT_GATE = 0x23
+OP_TIMED_START = 0x24
+OP_ABORT_START = 0x25
 OP_HEADER = 0xA5
 OP_WATCHDOG = 0xA6
 
@@ -109,6 +115,9 @@ RESET_BEFORE_TRANSFER = 2
 MODE_FULL = 0
 MODE_PATTERN = 1
 MODE_RANDOM = 2
+
+# Bias of the signed m_axis_tready release of a timed Output abort
+RELEASE_BIAS = 16
 
 IRQ_DONE = 0x1
 IRQ_DONE_FAULT = 0x3
@@ -520,12 +529,15 @@ class Case:
         self.check_status(unsolved=not abort)
         return result
 
-    def output(self, hold=None):
-        self.step('output')
+    def output(self, hold=None, release=None):
+        """An Output, aborted with beat hold on the pins when hold is given.
 
-        # At a multiple of 512 the next beat 0 is already presented, so that sector has started and the model's count is short
-        assert hold is None or hold % BEATS, 'hold the output inside a sector'
-        result = self.model.output(abort_after_beats=hold)
+        With release, the abort is accepted on a predicted edge, and
+        m_axis_tready is sampled high from that many edges after it.
+        """
+        self.step('output')
+        presented = None if hold is None else presented_beats(hold, release)
+        result = self.model.output(abort_after_beats=presented)
         if result.result != 'accepted':
             self.command(model.PASS_OUTPUT, result.result)
             return result
@@ -538,14 +550,21 @@ class Case:
             beat = hold % BEATS
             self.emit(OP_WAIT_OUTPUT, 1, 'wait for the output hold')
             self.emit(OP_OUTPUT_HELD, (beat << 16) | index, 'held beat %d of index %d' % (beat, index))
-            self.command(model.PASS_ABORT, 'accepted')
-            self.emit(OP_OUTPUT_RELEASE, 0, 'release output')
+            if release is None:
+                self.command(model.PASS_ABORT, 'accepted')
+                self.emit(OP_OUTPUT_RELEASE, 0, 'release output')
+            else:
+                self.emit(OP_OUTPUT_ABORT, ((release + RELEASE_BIAS) << 16) | beat,
+                          'abort, m_axis_tready high from %+d edges after its accepting edge' % release)
+                self.cycles += 200
         self.emit(OP_WAIT_OUTPUT, 0, 'wait for expected output')
         if result.end == 'aborted':
             self.emit(OP_QUIET, 600, 'no beat after the aborted pass')
             self.cycles += 600
         self.wait_pass(result.end)
         self.check_status()
+        if hold is not None:
+            self.emit(OP_SECTORS_SENT, len(result.sectors), 'sectors sent %d' % len(result.sectors))
         for index, _, _ in result.sectors:
             if index in self.stored_failed.get('current', ()):
                 self.coverage['failed'].add(index)
@@ -594,6 +613,16 @@ class Case:
             for beat, flags, data in self.patches:
                 handle.write('%03x%02x%016x\n' % (beat, flags, data))
         return self.cycles
+
+
+def presented_beats(hold, release=None):
+    """Output beats on the pins before the abort's accepting edge.
+
+    The held beat counts, and so does each beat that m_axis_tready moves
+    onto the pins ahead of that edge. A beat 0 loaded on the accepting edge
+    itself has not been presented, so its sector has not started.
+    """
+    return hold + 1 + max(0, -(release or 0))
 
 
 def fault_arguments(fault, beat, changed):
@@ -1109,6 +1138,41 @@ def run_framing(case):
     case.decode()
     case.output()
 
+    # The abort's accepting edge also calibrates the timed starts below
+    case.step('abort of Ingest and a start right behind it')
+    first, second = [Member(lib, index, image) for index, image in lib.small[4:6]]
+    case.set_count(1)
+    for gap in (8, 9):
+        case.emit(OP_INPUT_GATE, 1, 'gate the input')
+        case.command(model.PASS_INGEST, case.model.command(model.PASS_INGEST, 1))
+        sector = case.send(first, feed=False)
+        case.model.command(model.PASS_ABORT)
+        assert case.model.command(model.PASS_INGEST, 1) == 'accepted'
+        case.model.feed(sector.beats())
+        case.emit(OP_ABORT_START, (model.PASS_INGEST << 40) | gap,
+                  'abort, then Ingest %d ring cycles later' % gap)
+        case.cycles += 800
+        case.wait_pass('done')
+        case.beats(BEATS)
+        case.check_status(slots=True)
+
+    # Beat 0 without TUSER[17] ends the pass, and the next start comes soon after
+    case.step('framing error and a start 14 to 43 cycles after the offending beat')
+    for offset in range(14, 44):
+        case.emit(OP_INPUT_GATE, 1, 'gate the input')
+        case.command(model.PASS_INGEST, case.model.command(model.PASS_INGEST, 1))
+        broken = case.send(first, fault=FAULT_FIRST_MISSING, feed=False).beats()
+        following = case.send(second, feed=False).beats()
+        assert case.model.feed(broken) == 1 and case.model.input_end == 'framing_error'
+        assert case.model.command(model.PASS_INGEST, 1) == 'accepted'
+        case.model.feed(broken[1:] + following)
+        case.emit(OP_TIMED_START, (model.PASS_INGEST << 40) | offset,
+                  'Ingest accepted %d cycles after the offending beat' % offset)
+        case.cycles += 800
+        case.wait_pass('done')
+        case.beats(2 * BEATS)
+        case.check_status(slots=True)
+
 
 def run_abort(case):
     lib = case.library
@@ -1186,6 +1250,48 @@ def run_abort(case):
     case.input_pass(model.PASS_ENCODE, data, filler=511, filler_image=lib.bases[5])
     case.decode()
     case.output()
+
+    # Accepting edge predicted from the Ingest abort above
+    case.step('abort of Output as beat 0 of the second sector is pushed')
+    case.output(hold=BEATS - 2, release=-1)
+    case.output(hold=BEATS - 2, release=-2)
+
+    case.step('abort of Output as m_axis_tready rises with beat 0 in the skid entry')
+    for release in (-1, 0, 1):
+        case.output(hold=BEATS - 1, release=release)
+    case.output(hold=2 * BEATS - 1, release=0)
+
+    case.step('abort of Output with beat 0 of the second sector held on the pins')
+    case.output(hold=BEATS)
+
+    case.step('output after the aborts at the sector boundary')
+    case.output()
+
+    # An aborted Output ends only after the TLAST of its started sector. Each
+    # Ingest leaves one slot for the next Output.
+    case.step('aborted Output and an Ingest start soon after its TLAST')
+    member = Member(lib, lib.small[4][0], lib.small[4][1], failed=True)
+    case.images_by_index = dict(lib.small)
+    case.set_count(1)
+    held = 300
+    for offset in range(5, 25):
+        result = case.model.output(abort_after_beats=presented_beats(held))
+        case.emit(OP_OUTPUT_HOLD, held, 'hold output after %d beats' % held)
+        case.expect(result)
+        case.command(model.PASS_OUTPUT, result.result)
+        case.emit(OP_WAIT_OUTPUT, 1, 'wait for the output hold')
+        case.emit(OP_OUTPUT_HELD, (held << 16) | result.sectors[0][0], 'held beat %d' % held)
+        case.command(model.PASS_ABORT, 'accepted')
+        assert case.model.command(model.PASS_INGEST, 1) == 'accepted'
+        case.emit(OP_TIMED_START, (model.PASS_INGEST << 40) | (1 << 32) | (held << 16) | offset,
+                  'Ingest accepted %d cycles after the TLAST' % offset)
+        case.emit(OP_WAIT_OUTPUT, 0, 'wait for expected output')
+        case.emit(OP_SECTORS_SENT, 1, 'sectors sent 1')
+        case.send(member)
+        case.feed()
+        case.wait_pass(case.model.input_end)
+        case.beats(BEATS)
+        case.check_status(slots=True)
 
 
 def run_core_reset(case):
@@ -1283,6 +1389,24 @@ def run_core_reset(case):
     case.ingest(group)
     case.decode()
     case.output()
+
+    # rst_n falls 0.2 to 9.8 ns ahead of the ring edge that takes the header
+    case.step('read of PASS_COUNT as rst_n falls')
+    case.emit(OP_CORE_RESET, RESET_NOW, 'core reset')
+    case.model.reset_core()
+    case.emit(OP_CORE_RELEASE, 4, 'release the core')
+    case.poll(STATUS, case.model.status()['STATUS'])
+    member = group.members[group.order[0]]
+    for lead_ps in (200, 2500, 5000, 7500, 9800):
+        case.input_pass(model.PASS_INGEST, [member])
+        assert case.model.status()['PASS_COUNT'] == 1
+        case.emit(OP_RESET_READ, (PASS_COUNT << 40) | lead_ps,
+                  'read PASS_COUNT, rst_n falling %d ps before the header edge' % lead_ps)
+        case.model.reset_core()
+        case.emit(OP_CORE_RELEASE, 4, 'release the core')
+        case.poll(STATUS, case.model.status()['STATUS'])
+        case.read(PASS_COUNT, 0)
+        case.read(IRQ_STATUS, 0, 0x3)
 
 
 def run_ring_reset(case):

@@ -41,6 +41,12 @@ module tunny_oce_tb;
   localparam logic [7:0] OP_COMMAND_RESULT = 8'h1D;
   localparam logic [7:0] OP_COMMAND_PAIR   = 8'h1E;
   localparam logic [7:0] OP_OUTPUT_HELD    = 8'h1F;
+  localparam logic [7:0] OP_RESET_READ     = 8'h20;
+  localparam logic [7:0] OP_OUTPUT_ABORT   = 8'h21;
+  localparam logic [7:0] OP_SECTORS_SENT   = 8'h22;
+  localparam logic [7:0] OP_INPUT_GATE     = 8'h23;
+  localparam logic [7:0] OP_TIMED_START    = 8'h24;
+  localparam logic [7:0] OP_ABORT_START    = 8'h25;
   localparam logic [7:0] OP_HEADER         = 8'hA5;
   localparam logic [7:0] OP_WATCHDOG       = 8'hA6;
 
@@ -72,6 +78,8 @@ module tunny_oce_tb;
   localparam int MODE_FULL    = 0;
   localparam int MODE_PATTERN = 1;
   localparam int MODE_RANDOM  = 2;
+
+  localparam int RELEASE_BIAS = 16;
 
   // ====================================================================
   // Register ring
@@ -184,6 +192,12 @@ module tunny_oce_tb;
     end
   endfunction
 
+  // Prints past the error budget, which a stream of unexpected beats uses up
+  function automatic void fail_loud(input string text);
+    errors++;
+    $display("ERROR step %0d at %0.3f ns: %s", step, $realtime, text);
+  endfunction
+
   task automatic stop_run(input string text);
     $display("ERROR step %0d at %0.3f ns: %s", step, $realtime, text);
     $display("BENCH FAIL %0d errors, stopped: %s", errors + 1, text);
@@ -259,6 +273,7 @@ module tunny_oce_tb;
   int          input_patch    = 0;
   logic        input_flush    = 1'b0;
   logic        input_held     = 1'b0;
+  logic        input_gate     = 1'b0;
   int          input_mode     = MODE_FULL;
   int          input_chance   = 128;
   logic [31:0] input_random   = 32'h1;
@@ -267,6 +282,14 @@ module tunny_oce_tb;
   logic        ready_reported  = 1'b0;
   longint      beats_checked  = 0;
   logic        input_transfer = 1'b0;
+
+  // Edges of the s_axis_tready changes and of the first beat after the gate opens
+  logic        ready_sampled   = 1'b0;
+  real         ready_high_time = -1.0;
+  real         ready_rise_edge = -1.0;
+  real         ready_fall_edge = -1.0;
+  logic        gate_watch      = 1'b0;
+  real         gate_beat_edge  = -1.0;
 
   // Throughput windows
   logic   measure_input   = 1'b0;
@@ -334,6 +357,22 @@ module tunny_oce_tb;
     transfer = s_axis_tvalid && s_axis_tready;
     input_transfer = transfer;
 
+    // s_axis_tready rises after a start's accepting edge and falls after an abort's
+    if (s_axis_tready && !ready_sampled) begin
+      ready_rise_edge = $realtime - period_ns;
+    end
+    if (!s_axis_tready && ready_sampled) begin
+      ready_fall_edge = ready_high_time;
+    end
+    if (s_axis_tready) begin
+      ready_high_time = $realtime;
+    end
+    ready_sampled = s_axis_tready;
+    if (transfer && gate_watch) begin
+      gate_beat_edge = $realtime;
+      gate_watch = 1'b0;
+    end
+
     // Reset ports, and no ready without an input pass
     if (reset_checks && !rst_n && s_axis_tready) begin
       fail("s_axis_tready is high at a clock edge while rst_n is low");
@@ -369,6 +408,7 @@ module tunny_oce_tb;
       send_queue.delete();
       input_active = 1'b0;
       input_held = 1'b0;
+      input_gate = 1'b0;
       input_flush = 1'b0;
       s_axis_tvalid <= 1'b0;
     end else if (!s_axis_tvalid || transfer) begin
@@ -393,7 +433,7 @@ module tunny_oce_tb;
         default:      allow = 1'b1;
       endcase
 
-      if (input_active && !input_held && allow) begin
+      if (input_active && !input_held && !input_gate && allow) begin
         pointer = input_patch;
         input_beat_of(input_entry, input_beat, pointer, data, user, last);
         input_patch = pointer;
@@ -438,6 +478,10 @@ module tunny_oce_tb;
   logic [23:0] output_last_user = '0;
   logic        output_last_last = 1'b0;
   longint      received_beats  = 0;
+  int          sectors_sent    = 0;
+  int          sectors_checked = 0;
+  logic        tlast_watch     = 1'b0;
+  real         tlast_edge      = -1.0;
   int          output_mismatches = 0;
   int          unexpected_beats  = 0;
   logic        rst_n_seen_low  = 1'b0;
@@ -487,6 +531,13 @@ module tunny_oce_tb;
       received_beats++;
       if (!rst_n) begin
         fail("an output beat was transferred while rst_n was low");
+      end
+      if (m_axis_tlast) begin
+        sectors_sent++;
+        if (tlast_watch) begin
+          tlast_edge = $realtime;
+          tlast_watch = 1'b0;
+        end
       end
       if (measure_output) begin
         if (output_first < 0) begin
@@ -857,6 +908,9 @@ module tunny_oce_tb;
       pass_command_ring = longint'((last_command_time - ring_phase_ns) / ring_period_ns) + 1;
       pass_command_code = code;
     end
+    if (result == 1 && code == 7 && was_open && ready_fall_edge > last_command_time) begin
+      note_abort_latency(last_command_time);
+    end
   endtask
 
   // The second COMMAND arrives while the first is pending and is dropped
@@ -886,6 +940,234 @@ module tunny_oce_tb;
       pass_command_ring = longint'((first_time - ring_phase_ns) / ring_period_ns) + 1;
       pass_command_code = first;
     end
+  endtask
+
+  // ====================================================================
+  // Commands on a predicted core edge
+  // ====================================================================
+
+  // The core edge that accepts an abort of an input pass is the last one
+  // with s_axis_tready high. Its distance from the ring edge that takes the
+  // COMMAND data word repeats while the clock phase stays and the handshake
+  // is idle, so it predicts the accepting edge of later commands in the run.
+  real command_latency_ns = -1.0;
+
+  task automatic note_abort_latency(input real data_time);
+    real latency;
+    latency = ready_fall_edge - data_time;
+    if (command_latency_ns < 0.0) begin
+      command_latency_ns = latency;
+      $display("command latency: an abort was accepted %0.3f ns after the ring edge of its data word", latency);
+    end else if (!near(latency, command_latency_ns)) begin
+      fail_loud($sformatf("an abort was accepted %0.3f ns after the ring edge of its data word, %0.3f ns before",
+                          latency, command_latency_ns));
+    end
+  endtask
+
+  task automatic mark_pass_start(input int code, input real data_time);
+    last_command_time = data_time;
+    pass_command_time = data_time;
+    pass_command_ring = longint'((data_time - ring_phase_ns) / ring_period_ns) + 1;
+    pass_command_code = code;
+  endtask
+
+  task automatic check_command_words(input int code, input int count);
+    logic [15:0] header;
+    header = header_of(1'b1, 1'b0, NODE, ADDRESS_COMMAND);
+    if (ring_words.size() != 2 * count || ring_words[0] != (header | SERVED)
+        || ring_words[2 * count - 1] != 16'(code)) begin
+      fail_loud($sformatf("%0d COMMAND packets came back as %0d words", count, ring_words.size()));
+    end
+  endtask
+
+  // The event of a pass that ended with a framing error or by an abort must
+  // carry IRQ_STATUS[1], whatever starts after it
+  task automatic abnormal_end_check(input string situation);
+    logic [15:0] value;
+    real         data_time;
+    int          tries;
+    value = 16'd0;
+    for (tries = 0; tries < 40 && !value[0]; tries++) begin
+      read_ready(ADDRESS_IRQ_STATUS, value);
+    end
+    if (!value[0]) begin
+      fail_loud($sformatf("no pass-end event in IRQ_STATUS after %s", situation));
+    end else if (value[1:0] != 2'b11) begin
+      fail_loud($sformatf("IRQ_STATUS is 0x%04h after %s, 0x0003 expected", value, situation));
+    end
+    ring_write(ADDRESS_IRQ_STATUS, 16'h0003, data_time);
+    wait_ring_cycles(3);
+  endtask
+
+  // Abort of Output accepted on the predicted edge A. m_axis_tready is held
+  // low until it is sampled high from edge A + offset on, so the held beat
+  // (position beat of its sector) and those behind it move from there.
+  task automatic output_abort_at(input int offset, input int beat);
+    logic [15:0] header;
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    real         data_edge;
+    real         accept_edge;
+    real         release_edge;
+    real         tlast_planned;
+    real         data_time;
+    int          got;
+    int          result;
+    header = header_of(1'b1, 1'b0, NODE, ADDRESS_COMMAND);
+    if (command_latency_ns < 0.0) begin
+      stop_run("no abort of an input pass has measured the command latency for a timed Output abort");
+    end
+    if (!output_held || output_mode != MODE_FULL) begin
+      fail_loud("no output beat is held at full rate ahead of the timed Output abort");
+    end
+
+    @(negedge ring_clk);
+    data_edge = $realtime + 1.5 * ring_period_ns;
+    accept_edge = data_edge + command_latency_ns;
+    release_edge = accept_edge + real'(offset) * period_ns;
+    tlast_planned = release_edge + real'(BEATS - 1 - beat) * period_ns;
+    $display("timed Output abort: accepting edge at %0.3f ns, m_axis_tready high from %0d edges after it, beat %0d held",
+             accept_edge, offset, beat);
+    fork
+      begin
+        #(release_edge - 0.4 * period_ns - $realtime);
+        output_hold = 1'b0;
+        output_held = 1'b0;
+        tlast_edge = -1.0;
+        tlast_watch = 1'b1;
+        m_axis_tready = 1'b1;
+      end
+    join_none
+
+    ring_words.delete();
+    ring_times.delete();
+    ring_packet(header, 16'h0007, 1'b1, got, header_back, data_back, data_time);
+    check_command_words(7, 1);
+    last_command_time = data_time;
+    if (!near(data_time, data_edge)) begin
+      fail_loud($sformatf("the abort's data word was taken at %0.3f ns, %0.3f ns planned", data_time, data_edge));
+    end
+    command_result(1, result);
+    check_result(1, result, 7);
+    if (!near(tlast_edge, tlast_planned)) begin
+      fail_loud($sformatf("the held sector's TLAST was transferred at %0.3f ns, %0.3f ns planned", tlast_edge, tlast_planned));
+    end
+  endtask
+
+  // Start written so that the core accepts it offset edges after the last
+  // beat of the running pass. That beat is the first one behind the input
+  // gate, or with from_output set the TLAST beat of an aborted Output, which
+  // waits at position beat until m_axis_tready is released.
+  task automatic timed_start(input int code, input int offset, input logic from_output, input int beat);
+    logic [15:0] header;
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    real         data_edge;
+    real         accept_edge;
+    real         beat_edge;
+    real         open_time;
+    real         data_time;
+    int          extra;
+    int          got;
+    int          result;
+    string       situation;
+    header = header_of(1'b1, 1'b0, NODE, ADDRESS_COMMAND);
+    if (command_latency_ns < 0.0) begin
+      stop_run("no abort of an input pass has measured the command latency for a timed start");
+    end
+    if (from_output ? !output_held : !input_gate) begin
+      fail_loud("no stream is held ahead of a timed start");
+    end
+
+    // The stream moves from the edge after open_time
+    @(negedge ring_clk);
+    extra = 0;
+    forever begin
+      data_edge = $realtime + (1.5 + real'(extra)) * ring_period_ns;
+      accept_edge = data_edge + command_latency_ns;
+      beat_edge = accept_edge - real'(offset) * period_ns;
+      open_time = beat_edge - (from_output ? real'(BEATS - 1 - beat) + 0.4 : 1.6) * period_ns;
+      if (open_time > $realtime + 0.1) begin
+        break;
+      end
+      extra++;
+    end
+    fork
+      begin
+        #(open_time - $realtime);
+        if (from_output) begin
+          output_hold = 1'b0;
+          output_held = 1'b0;
+          tlast_edge = -1.0;
+          tlast_watch = 1'b1;
+          m_axis_tready = 1'b1;
+        end else begin
+          gate_beat_edge = -1.0;
+          gate_watch = 1'b1;
+          input_gate = 1'b0;
+        end
+      end
+    join_none
+    repeat (extra) @(negedge ring_clk);
+
+    ring_words.delete();
+    ring_times.delete();
+    if (code == 1 || code == 4 || code == 5) begin
+      input_pass_open = 1'b1;
+    end
+    ring_packet(header, 16'(code), 1'b1, got, header_back, data_back, data_time);
+    check_command_words(code, 1);
+    mark_pass_start(code, data_time);
+    command_result(1, result);
+    check_result(1, result, code);
+    if (!near(from_output ? tlast_edge : gate_beat_edge, beat_edge)) begin
+      fail_loud($sformatf("the last beat of the pass was transferred at %0.3f ns, %0.3f ns planned",
+                          from_output ? tlast_edge : gate_beat_edge, beat_edge));
+    end
+    if (input_pass_open && !near(ready_rise_edge, accept_edge)) begin
+      fail_loud($sformatf("pass %0d was accepted at %0.3f ns, %0.3f ns predicted", code, ready_rise_edge, accept_edge));
+    end
+    $display("timed start: pass %0d accepted %0d edges after the last beat of the pass before", code, offset);
+    situation = from_output ? "an aborted Output" : "a framing error";
+    abnormal_end_check($sformatf("%s and a start accepted %0d edges after its last beat", situation, offset));
+  endtask
+
+  // Abort of the running input pass, then a start whose data word follows
+  // the abort's by gap ring cycles. The input gate opens after both.
+  task automatic abort_then_start(input int code, input int gap);
+    logic [15:0] header;
+    real         header_time;
+    real         abort_time;
+    real         start_time;
+    real         accept_edge;
+    int          cycles;
+    int          result;
+    header = header_of(1'b1, 1'b0, NODE, ADDRESS_COMMAND);
+    @(negedge ring_clk);
+    ring_words.delete();
+    ring_times.delete();
+    ring_send(header, 16'h0007, 0, header_time, abort_time);
+    repeat (gap - 2) @(negedge ring_clk);
+    ring_send(header, 16'(code), 0, header_time, start_time);
+    repeat (3) @(negedge ring_clk);
+    check_command_words(code, 2);
+    mark_pass_start(code, start_time);
+    command_result(1, result);
+    check_result(1, result, code);
+
+    if (ready_fall_edge < abort_time) begin
+      fail_loud("s_axis_tready did not fall under the abort of the input pass");
+    end else begin
+      note_abort_latency(abort_time);
+    end
+    accept_edge = start_time + command_latency_ns;
+    if (!near(ready_rise_edge, accept_edge)) begin
+      fail_loud($sformatf("pass %0d was accepted at %0.3f ns, %0.3f ns predicted", code, ready_rise_edge, accept_edge));
+    end
+    cycles = $rtoi((ready_rise_edge - ready_fall_edge) / period_ns + 0.5);
+    $display("abort and start: pass %0d accepted %0d edges after the abort", code, cycles);
+    input_gate = 1'b0;
+    abnormal_end_check($sformatf("an abort and a start accepted %0d edges after it", cycles));
   endtask
 
   task automatic wait_pass(input logic [1:0] expected);
@@ -968,6 +1250,35 @@ module tunny_oce_tb;
     #0.01;
     if (s_axis_tready || m_axis_tvalid) begin
       fail("s_axis_tready or m_axis_tvalid did not fall at once with rst_n");
+    end
+  endtask
+
+  // rst_n falls lead_ns before the ring edge that takes the read header
+  task automatic reset_read(input logic [7:0] address, input real lead_ns);
+    logic [15:0] header;
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    logic [15:0] expected;
+    real         header_edge;
+    real         data_time;
+    int          got;
+    header = header_of(1'b0, 1'b0, NODE, address);
+    expected = header | SERVED | NOT_READY;
+    @(negedge ring_clk);
+    header_edge = $realtime + 1.5 * ring_period_ns;
+    fork
+      begin
+        #(header_edge - lead_ns - $realtime);
+        assert_core_reset();
+      end
+    join_none
+    @(negedge ring_clk);
+    ring_words.delete();
+    ring_times.delete();
+    ring_packet(header, 16'hDEAD, 1'b1, got, header_back, data_back, data_time);
+    if (got != 2 || header_back != expected || data_back != 16'd0) begin
+      fail_loud($sformatf("read of 0x%02h with rst_n falling %0.1f ns before its header edge came back as %0d words 0x%04h 0x%04h, 0x%04h 0x0000 expected",
+                          address, lead_ns, got, header_back, data_back, expected));
     end
   endtask
 
@@ -1361,11 +1672,23 @@ module tunny_oce_tb;
           @(posedge clk);
         end
         OP_OUTPUT_HOLD: begin
+          sectors_checked = sectors_sent;
           output_hold_left = int'(word[31:0]);
           output_held = 1'b0;
           output_hold = 1'b1;
         end
         OP_OUTPUT_HELD: check_held_beat(word[7:0], int'(word[24:16]));
+        OP_OUTPUT_ABORT: output_abort_at(int'(word[23:16]) - RELEASE_BIAS, int'(word[8:0]));
+        OP_SECTORS_SENT: begin
+          if (sectors_sent - sectors_checked != int'(word[7:0])) begin
+            fail_loud($sformatf("the aborted Output sent %0d sectors, %0d expected", sectors_sent - sectors_checked, word[7:0]));
+          end
+          sectors_checked = sectors_sent;
+        end
+        OP_RESET_READ: reset_read(word[47:40], real'(word[31:0]) / 1000.0);
+        OP_INPUT_GATE: input_gate = word[0];
+        OP_TIMED_START: timed_start(int'(word[47:40]), int'(word[15:0]), word[32], int'(word[24:16]));
+        OP_ABORT_START: abort_then_start(int'(word[47:40]), int'(word[15:0]));
         OP_OUTPUT_RELEASE: begin
           output_hold = 1'b0;
           output_held = 1'b0;
