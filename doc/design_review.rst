@@ -129,7 +129,7 @@ The fixed plan was reviewed again in the same way. Table 2 keeps the six cases o
      - An abort in mid-sector broke the framing of both streams.
      - high
      - Output finishes its sector through TLAST, and the input realigns on TUSER[17].
-     - test=abort, with an abort in mid-sector of Output and of Ingest and a following pass checked (passed). An abort with the next beat 0 waiting in the output skid entry is checked only by a unit-level bench
+     - test=abort, with an abort in mid-sector of Output and of Ingest and a following pass checked, and Output aborts at the sector boundary timed against the accepting edge, with beat 0 in the skid entry, loaded on that edge or held on the pins (passed)
    * - S6
      - The testbench never used an index above 15.
      - medium

@@ -493,21 +493,21 @@ The self-checking testbench tb/tunny_oce_tb.sv checks every output beat, every r
 .. table:: Table 15  Testbench runs
    :align: left
 
-   ============  ==========================================================================================================================================  ======
-   Run           Covers                                                                                                                                      Result
-   ============  ==========================================================================================================================================  ======
-   workload      Ingest of 16 sectors at full rate, Decode, Output, Update, a second Decode and Output, with the stream rates measured at the ports          passed
-   decode        zero to four erasures in one column, more than four flags, unflagged errors, unstored failed sectors, refused indices                       passed
-   update        two iterations with unflagged changes in solved columns, Update sectors that match no slot, recovery through Update                         passed
-   encode        Encode of 16 data sectors with refused data indices, then Decode and Output of the parity                                                   passed
-   backpressure  random TVALID and TREADY gaps on both streams, and the pattern 1, 0, 1, 1                                                                   passed
-   refusals      every refusal, starts while each pass runs and in a Decode drain, dropped commands                                                          passed
-   framing       each framing error in Ingest, Update and Encode, the refusals after it and the realignment                                                  passed
-   abort         abort while idle and in mid-pass of every pass, and the passes after it                                                                     passed
-   core_reset    core reset alone at many points after a start and in mid-Output, reads and commands in reset, a sector at the first edge after the release  passed
-   ring_reset    ring reset alone during Decode and Ingest, with an event pending, between the two words of a command or a read, words at edges 1 to 4       passed
-   indices       every index 0 to 254 as a good and as a failed sector                                                                                       passed
-   ============  ==========================================================================================================================================  ======
+   ============  ===============================================================================================================================================================================================================================  ======
+   Run           Covers                                                                                                                                                                                                                           Result
+   ============  ===============================================================================================================================================================================================================================  ======
+   workload      Ingest of 16 sectors at full rate, Decode, Output, Update, a second Decode and Output, with the stream rates measured at the ports                                                                                               passed
+   decode        zero to four erasures in one column, more than four flags, unflagged errors, unstored failed sectors, refused indices                                                                                                            passed
+   update        two iterations with unflagged changes in solved columns, Update sectors that match no slot, recovery through Update                                                                                                              passed
+   encode        Encode of 16 data sectors with refused data indices, then Decode and Output of the parity                                                                                                                                        passed
+   backpressure  random TVALID and TREADY gaps on both streams, and the pattern 1, 0, 1, 1                                                                                                                                                        passed
+   refusals      every refusal, starts while each pass runs and in a Decode drain, dropped commands                                                                                                                                               passed
+   framing       each framing error in Ingest, Update and Encode, the refusals after it and the realignment, IRQ_STATUS after a framing error or an abort with the next Ingest accepted 14 to 43 cycles later                                     passed
+   abort         abort while idle and in mid-pass of every pass, and the passes after it, Output aborts timed against the accepting edge at the sector boundary, IRQ_STATUS after an aborted Output and a quick start                             passed
+   core_reset    core reset alone at many points after a start and in mid-Output, reads and commands in reset, a sector at the first edge after the release, a core-register read whose header is taken on the first ring edge after rst_n falls  passed
+   ring_reset    ring reset alone during Decode and Ingest, with an event pending, between the two words of a command or a read, words at edges 1 to 4                                                                                            passed
+   indices       every index 0 to 254 as a good and as a failed sector                                                                                                                                                                            passed
+   ============  ===============================================================================================================================================================================================================================  ======
 
 The runs print the figures of Table 16. The latency figures come from test=decode and the stream figures from test=workload, and every run that decodes checks decode_pass_cycles.
 
@@ -545,12 +545,7 @@ Four mutants survive the sign-off draw, which takes them at LANES 2 over a flat 
 
 The last mutant is not equivalent at other lane counts. At LANES 1 the unchanged testbench catches the same change at the ports (a register read returns 0x0057 against 0x0058 expected in test=decode), but sign-off draws its mutants at LANES 2 only. With the rule checkers the mutant check still counts 27 of 30 and 19 of 20, because sign-off runs its own testbench build.
 
-11.3 Known gap
---------------
-
-An abort of Output that is accepted while the next sector's beat 0 waits in the output skid entry (Tunny-OCE Interface Specification, section 2.4) is reached by the abort run, which holds m_axis_tready low on the first sector's TLAST beat until the abort is accepted. The ports cannot show whether beat 0 had reached the skid entry, so coverage is what shows that the path is taken. The reference model counts one sector too few for an abort that lands exactly on a sector boundary, so the case generator refuses to produce that case.
-
-11.4 Project scripts
+11.3 Project scripts
 --------------------
 
 Table 18 gives the project's own checks. The results on the final design are from run 2026-12-22_release_1_1. Each damaged input was made by the check's fault target of the Makefile on the final design of run 2026-12-21_one_commit_signoff or, for the floorplan, on its placed design; the fault targets were not run on release 1.1's design. The read-back of the views failed on a copy of the views whose LEF had lost the irq pin, and again on a copy whose late SS model had the clock arcs of m_axis_tdata[0] 10 ps short, at those arcs alone (runs 2026-12-22_timing_models and 2026-12-22_release_1_0_1). The fanout check failed on real designs, which section 10 describes.
@@ -578,7 +573,7 @@ The four-state simulation found m_axis_tlast unknown after reset, and m_axis_tla
 
 Some scripts measure without judging, for the run records: scripts/cell_classes.tcl and scripts/hold_classes.tcl count cells by the step that added them and hold buffers by the endpoint they delay, scripts/eco_hold_need.tcl and scripts/hold_moves.py count hold endpoints by extracted slack and compare two extractions endpoint by endpoint, and scripts/skew_contributors.tcl gives each clock sink's arrival by branch of the tree. scripts/power_groups.py groups sign-off's power by instance. The Decode issue times at LANES 1, 2 and 4 meet 4,096 / LANES, and the lane latency of 9 edges and the two edges of the bank read give the 11 edges of section 5.
 
-11.5 Not yet run
+11.4 Not yet run
 ----------------
 
 ``make signoff`` ran at one commit from an empty build folder to the own checks in run 2026-12-21_one_commit_signoff, at commit 17d8c20. Release 1.0 (commit b9ccee3, which adds the run's runs/signoff.csv) was rebuilt once from an empty folder with the same figures. Later commits change documents and run records only.
