@@ -295,7 +295,7 @@ A COMMAND write while a command is pending is dropped. COMMAND takes the written
 6 Interrupt
 ===========
 
-IRQ_STATUS collects the events of Table 9. The node sees a pass end when the PASS_COUNT of a snapshot differs from that of the one before. The core also counts the passes that end with a framing error or by an abort and sends that count with every snapshot, and the node sets bit [1] as well when the count differs from that of the snapshot before. Bit [1] therefore stands even when the next pass has started, and cleared STATUS[14:11], before the snapshot. The first snapshot after a reset of either domain only initializes this comparison. A pass end reaches IRQ_STATUS within 16 ring_clk cycles of the core edge at which the pass ends. Bit [2] is set no later than one cycle after a result of 2 to 6 is stored.
+IRQ_STATUS collects the events of Table 9. The node sees a pass end when the PASS_COUNT of a snapshot differs from that of the one before. The core also counts the passes that end with a framing error or by an abort and sends that count with every snapshot, and the node sets bit [1] as well when the count differs from that of the snapshot before. Bit [1] therefore stands even when the next pass has started, and cleared STATUS[14:11], before the snapshot. STATUS tells a framing error from an abort only until the next pass starts. The first snapshot after a reset of either domain only initializes this comparison. A pass end reaches IRQ_STATUS within 16 ring_clk cycles of the core edge at which the pass ends. Bit [2] is set no later than one cycle after a result of 2 to 6 is stored.
 
 Writing 1 to a bit of IRQ_STATUS clears it, and writing 0 leaves it. An event that sets a bit on the same edge as a write that clears it wins, and the bit stays 1.
 
