@@ -8,10 +8,6 @@ open_stage $build_dir/2_scan.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc grid_up {value step} {
-    return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-
 # ----------------------------------------------------------------------
 # Core size
 # ----------------------------------------------------------------------
@@ -33,22 +29,27 @@ if {[llength $srams] != [llength $macro_plan] / 4} {
     utl::error FLW 20 "found [llength $srams] SRAMs, the floorplan places [expr {[llength $macro_plan] / 4}]"
 }
 
-# The height holds the north band, the two SRAMs of a column and the
-# south band, with one grid step for rounding the SRAMs down onto the
-# grid. A larger core grows the south band, so that the aspect stays
-# within its limit.
-set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
+# The frozen core must still hold the north band, the two SRAMs of a
+# column and the south band, and the netlist must fill it to the target
+# utilization.
+set sram_height  [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
 set stack_height [expr {2 * $sram_height + $sram_gap}]
-set core_height [expr {max($north_band + $stack_height + $south_band_min + $macro_step_y, sqrt($core_area / $max_aspect))}]
-set core_height [grid_up $core_height $macro_step_y]
-set core_width  [grid_up [expr {$core_area / $core_height}] $macro_step_x]
+set utilization  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$core_height < $north_band + $stack_height + $south_band_min + $macro_step_y} {
+    utl::error FLW 22 "core height $core_height um does not hold the SRAM stacks and both bands"
+}
+if {abs($utilization - $target_utilization) > $utilization_margin} {
+    utl::error FLW 23 [format "utilization %.1f%% of the frozen core, target %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
+if {max($core_width, $core_height) / min($core_width, $core_height) > $max_aspect} {
+    utl::error FLW 24 "core aspect above $max_aspect"
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
 utl::info FLW 21 [format "cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

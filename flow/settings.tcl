@@ -31,6 +31,12 @@ set hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB
 set target_utilization   0.53
 set utilization_margin   0.01
 set max_aspect           1.5
+
+# Core frozen with the outline at RTL freeze, from 53% of that netlist's
+# cells and SRAMs. A later netlist keeps it while its utilization stays
+# within the margin, so that the LEF outline handed over does not move.
+set core_width           231.984
+set core_height          196.56
 set core_margin          2.16
 set north_band           12.0
 set south_band_min       12.0
