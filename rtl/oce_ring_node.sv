@@ -206,11 +206,10 @@ module oce_ring_node #(
   // header_not_ready follows the asynchronous core reset, so it is sampled
   // by one flop only. ring_out_data holds the sent header until the data
   // word, which takes its not-ready decision from there, so the two words
-  // agree even when rst_n falls close to a ring edge.
+  // agree even when rst_n falls close to a ring edge. It also loads in ring
+  // reset, so that it is known after the release.
   always_ff @(posedge ring_clk) begin
-    if (ring_clear) begin
-      ring_out_data <= '0;
-    end else if (ring_in_valid) begin
+    if (ring_in_valid || ring_clear) begin
       ring_out_data <= forward_data;
     end
   end

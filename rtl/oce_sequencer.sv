@@ -70,11 +70,12 @@ module oce_sequencer #(
   // ====================================================================
 
   // Kept copies: pass control, decode timing figures, unsolved count,
-  // and the constant walk
+  // the constant walk and the pass-end counts
   logic reset_tree_n;
   logic reset_figures_n;
   logic reset_unsolved_n;
   logic reset_walk_n;
+  logic reset_counts_n;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -94,6 +95,11 @@ module oce_sequencer #(
   (* keep *)
   always_ff @(posedge clk) begin
     reset_walk_n <= reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_counts_n <= reset_n;
   end
 
   // ====================================================================
@@ -188,8 +194,6 @@ module oce_sequencer #(
       decode_running <= 1'b0;
       running_code   <= 3'd0;
       restricted     <= 1'b1;
-      passes_ended   <= '0;
-      abnormal_ends  <= '0;
     end else begin
       restricted <= restrict_set || (restricted && !restrict_clear);
       if (pass_start) begin
@@ -201,11 +205,20 @@ module oce_sequencer #(
         busy           <= 1'b0;
         ending         <= 1'b0;
         decode_running <= 1'b0;
-        passes_ended   <= passes_ended + 16'd1;
-        abnormal_ends  <= abnormal_ends + 8'(abnormal_end);
       end else if (busy && unit_pass && pass_end) begin
         ending <= 1'b1;
       end
+    end
+  end
+
+  // Pass-end counts
+  always_ff @(posedge clk) begin
+    if (!reset_counts_n) begin
+      passes_ended  <= '0;
+      abnormal_ends <= '0;
+    end else if (pass_finish) begin
+      passes_ended  <= passes_ended + 16'd1;
+      abnormal_ends <= abnormal_ends + 8'(abnormal_end);
     end
   end
 
