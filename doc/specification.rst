@@ -348,7 +348,7 @@ The core is sized from the first synthesis for 53% starting utilization, counted
 
 The eight SRAMs take 5 x 16.72 x 84 + 3 x 33.25 x 84 = 15,401 um2. The plan assumed about 6,500 um2 of cells, which would have given about 41,300 um2. The first synthesis at LANES = 2 gave 7,471 um2 of standard cells (run 2026-12-20_synth_lanes). The netlist of run 2026-12-21_closure, with the fanout copies of section 10, has 8,760 um2 with its scan flops swapped in, and the core takes 45,599 um2 (45,513 um2 in run 2026-12-20_placed).
 
-The height must hold the 12 um north band, two SRAMs of 84 um with their 2 um halos and a south band of at least 12 um, which comes to 196.56 um on the macro grid. The width is the core area over the height, 231.98 um, and the aspect is 1.18 against the limit of 1.5. With the 2.16 um margin on every side the die is 236.30 x 200.88 um. The height grows only if the area would otherwise break the aspect limit, and the extra height goes to the south band. Utilization measured 52.8% after global placement (run 2026-12-21_closure).
+The height must hold the 12 um north band, two SRAMs of 84 um with their 2 um halos and a south band of at least 12 um, which comes to 196.56 um on the macro grid. The width is the core area over the height, 231.98 um, and the aspect is 1.18 against the limit of 1.5. With the 2.16 um margin on every side the die is 236.30 x 200.88 um. This core was frozen with the outline at RTL freeze, and flow/settings.tcl holds it. A later netlist keeps it while it fills the core to 53% +- 1, and the floorplan stops otherwise, so that the outline handed over does not move. Utilization measured 52.8% after global placement (run 2026-12-21_closure).
 
 8.2 Placement
 -------------
