@@ -10,60 +10,60 @@ Tunny-OCE Closure Note
 1 Result
 ========
 
-Tunny-OCE is **signed off**. The current release is 1.1, commit b7e1917. ``make signoff`` rebuilt it from a clean checkout at commit 15e1122 with an empty build folder in that run, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 28 checks passed, the lock compared, and six not applicable (frozen, antenna, rebuilt, levels, faults, record), and every own check passed. b7e1917 differs from 15e1122 in documents, scripts that no stage runs, signoff/pending and runs/signoff.csv as that run's ``--record`` wrote it. ``signoff run signoff/tunny_oce.toml --release`` on the same build, with the checkout at b7e1917 in the project's workspace, ended SIGNOFF PASS with 29 checks passed, the lock and the comparison with runs/signoff.csv (28 of 28 figures) included.
+Tunny-OCE is **signed off**. The current release is 1.2, built at commit 53f2dda. ``make signoff`` rebuilt it from a clean checkout at commit 53f2dda with an empty build folder in run 2026-12-23_release_1_2, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 28 checks passed, the lock compared, and six not applicable (frozen, antenna, rebuilt, levels, faults, record), and every own check passed. The release commit differs from 53f2dda in documents, run records, signoff/pending and runs/signoff.csv as that run's ``--record`` wrote it.
 
-Release 1.1 changes the flow's hold repair and clock stage only (section 5.1). The standard-cell area set for it, 9,400 um2, was missed at 9,518.1 um2 and stands in signoff/pending. Tunny-OCE Releases, Table 1, lists every release by its commit; release 1.0.1 (commit 879a800) stays buildable from its own commit.
+Release 1.2 changes the RTL for three faults seen at the ports and holds the core at its frozen outline (section 5.2). The standard-cell area set for release 1.1, 9,400 um2, is missed at 9,581.6 um2 and stands in signoff/pending. Tunny-OCE Releases, Table 1, lists every release by its commit; releases 1.0.1 (commit 879a800) and 1.1 (commit b7e1917) stay buildable from their own commits.
 
 2 Targets
 =========
 
-Table 1 gives every target of the specification against its figure on the final design of run 2026-12-22_release_1_1. Figures marked as estimates rest on the typical-only SRAM views.
+Table 1 gives every target of the specification against its figure on the final design of run 2026-12-23_release_1_2. Figures marked as estimates rest on the typical-only SRAM views.
 
 .. table:: Table 1  Targets and figures
    :align: left
 
-   =====================  ============================================  ===================================  ===============================================
-   Target                 Limit                                         Figure                               Source
-   =====================  ============================================  ===================================  ===============================================
-   Setup at SS            slack at least 0                              +41.3 ps                             sign-off, extracted, 5% OCV
-   Hold, functional mode  slack at least 0 at SS and FF                 +3.6 ps at SS, +2.8 ps at FF         sign-off
-   Hold, shift mode       slack at least 0                              +3.6 ps at SS, +2.8 ps at FF         sign-off
-   Slew and capacitance   Liberty's limits                              no violation                         sign-off
-   Cells                  about 48,000                                  55,896 synthesized, 61,175 routed    sign-off
-   Decode latency         at most 16 cycles, equal for 0 to 4 erasures  11 for each                          testbench
-   Decode pass            4,096 / LANES cycles                          2,048 at LANES 2                     testbench
-   Register fanout        at most 32 loads, routed, setup met           29                                   scripts/check_fanout.tcl
-   Starting utilization   53%                                           52.8%                                scripts/check_floorplan.tcl
-   Aspect ratio           at most 1.5                                   1.18                                 scripts/check_floorplan.tcl
-   Die area               at most 47,500 um2                            47,469 um2                           sign-off, goals
-   SLVT share             at most 25%                                   0%                                   scripts/check_vt.tcl
-   Insertion delay at SS  at most 350 ps                                323.0 ps                             scripts/check_clock.tcl
-   Clock skew at SS       at most 80 ps                                 66.5 ps                              scripts/check_clock.tcl
-   Stream port registers  within 30 ps of the mean                      +25.6 ps at SS, +20.2 ps at FF       scripts/check_clock.tcl
-   Static IR drop         at most 3% per rail                           7.8 mV, 1.12%, estimate              sign-off
-   Routing layers         signals M1 to M7, supplies M8 and M9          met, 0 markers                       sign-off, scripts/check_layers.tcl
-   DRC and LVS            no class beyond a stock block                 passed                               sign-off
-   Scan                   8 chains balanced within one flop             8 of 1,412, shift simulation passed  scripts/check_scan.tcl, tests/scan_shift/run.sh
-   Four-state reset       no control output unknown                     6 of 6 on the final netlist          tests/reset_xcheck/run.sh
-   Coverage               90% of lines and branches                     100% and 99.50%                      sign-off
-   Mutants                85% of 30, 70% of 20                          27 of 30, 19 of 20                   sign-off
-   =====================  ============================================  ===================================  ===============================================
+   =====================  ============================================  ================================================  ===============================================
+   Target                 Limit                                         Figure                                            Source
+   =====================  ============================================  ================================================  ===============================================
+   Setup at SS            slack at least 0                              +23.4 ps                                          sign-off, extracted, 5% OCV
+   Hold, functional mode  slack at least 0 at SS and FF                 +8.6 ps at SS, +2.7 ps at FF                      sign-off
+   Hold, shift mode       slack at least 0                              +8.6 ps at SS, +1.0 ps at FF                      sign-off
+   Slew and capacitance   Liberty's limits                              no violation                                      sign-off
+   Cells                  about 48,000                                  56,075 synthesized, 61,745 routed                 sign-off
+   Decode latency         at most 16 cycles, equal for 0 to 4 erasures  11 for each                                       testbench
+   Decode pass            4,096 / LANES cycles                          2,048 at LANES 2                                  testbench
+   Register fanout        at most 32 loads, routed, setup met           29                                                scripts/check_fanout.tcl
+   Starting utilization   53%                                           52.9%                                             scripts/check_floorplan.tcl
+   Aspect ratio           at most 1.5                                   1.18                                              scripts/check_floorplan.tcl
+   Die area               at most 47,500 um2                            47,469 um2                                        sign-off, goals
+   SLVT share             at most 25%                                   0%                                                scripts/check_vt.tcl
+   Insertion delay at SS  at most 350 ps                                341.1 ps                                          scripts/check_clock.tcl
+   Clock skew at SS       at most 80 ps                                 70.3 ps                                           scripts/check_clock.tcl
+   Stream port registers  within 30 ps of the mean                      +24.1 ps at SS, +19.2 ps at FF                    scripts/check_clock.tcl
+   Static IR drop         at most 3% per rail                           7.8 mV, 1.12%, estimate                           sign-off
+   Routing layers         signals M1 to M7, supplies M8 and M9          met, 0 markers                                    sign-off, scripts/check_layers.tcl
+   DRC and LVS            no class beyond a stock block                 passed                                            sign-off
+   Scan                   8 chains balanced within one flop             8 chains of 1,416 flops, shift simulation passed  scripts/check_scan.tcl, tests/scan_shift/run.sh
+   Four-state reset       no control output unknown                     6 of 6 on the final netlist                       tests/reset_xcheck/run.sh
+   Coverage               90% of lines and branches                     100% and 99.51%                                   sign-off
+   Mutants                85% of 30, 70% of 20                          27 of 30, 19 of 20                                sign-off
+   =====================  ============================================  ================================================  ===============================================
 
 3 Fanout
 ========
 
-scripts/check_fanout.tcl counts the loads of every register output of the routed design through buffers and inverters, with setup met at SS (+41.3 ps of slack by sign-off). It lists the 20 registers with the most loads. The head and the end of its report on run 2026-12-22_release_1_1:
+scripts/check_fanout.tcl counts the loads of every register output of the routed design through buffers and inverters, with setup met at SS (+23.4 ps of slack by sign-off). It lists the 20 registers with the most loads. The head and the end of its report on run 2026-12-23_release_1_2:
 
 .. code-block:: text
 
    Registers by loads, counted through buffers and inverters:
         29  u_ring_node.snapshot_load\[0\]$_DFF_P_/QN
-        28  g_lane\[1\].u_lane.syndrome\[7\]$_DFF_P_/QN
-        28  u_sequencer.reset_tree_n$_DFF_P_/QN
-        27  g_lane\[1\].u_lane.lambda_e5\[6\]$_DFF_P_/QN
-        27  g_lane\[1\].u_lane.syndrome\[1\]$_DFF_P_/QN
+        27  u_ring_node.snapshot_load\[1\]$_DFF_P_/QN
+        27  u_ring_node.snapshot_load\[2\]$_DFF_P_/QN
+        27  u_ring_node.snapshot_load\[4\]$_DFF_P_/QN
+        26  g_lane\[0\].u_lane.lambda_e5\[0\]$_DFF_P_/QN
    (15 lines left out)
-   PASS fanout: 11306 register outputs, worst 29 loads against 32
+   PASS fanout: 11339 register outputs, worst 29 loads against 32
    check_fanout: 1 passed, 0 failed
 
 4 Latency and throughput
@@ -130,12 +130,44 @@ Release 1.0 grew from 55,896 synthesized cells to 67,702 routed ones, with 10,56
 
 The area is limited by the ECO. It routes every net again, because routing the changed nets alone stopped on DRT-1231, and that reroute moves the hold slack of a few endpoints in a thousand by 7 ps or more, so the ECO keeps a 10 ps hold margin. In release 1.1 it added 2,060 cells and 215.9 um2 to the routed design, 1,991 of them hold buffers. In a second build of the same flow, the ECO's repair put five HB4xp67 in series on the path to u_sb1's ce_in, which routed 69.7 ps short of setup (run 2026-12-22_hold_buffers_routed). The released build has no such chain. A build whose ECO repairs hold with plain buffers only came out with equal setup but 5,333 hold buffers and 62,465 cells, over the targets of the release, and is not taken in (run 2026-12-22_eco_plain_hold).
 
+5.2 Release 1.2
+---------------
+
+Release 1.2 changes the RTL in three places for faults seen at the ports, and the flow keeps release 1.1's scripts apart from the floorplan. A core-register read whose header is taken on the first ring edge after rst_n falls was served as ready with the old snapshot, because the node decided from mirror_valid, which falls one ring edge after its copy of the core reset. The decision now takes that copy as well, in one flop, the forwarded header's bit 13, from which the data word follows. An Output abort accepted on the edge that loads beat 0 of the next sector into a free output register still sent that sector, and that beat is now dropped. IRQ_STATUS[1] was taken from STATUS of the snapshot in which PASS_COUNT moved, which a start decided before that snapshot had already cleared, and the node now compares a count of abnormal pass ends that the snapshot carries. The testbench checks each case and failed on the RTL before the mends (Tunny-OCE Specification, section 11.1).
+
+The grown netlist would have widened the core by one grid step, past the die area frozen at RTL freeze (run 2026-12-23_port_faults), so the core is now held at the frozen outline. The pass-end counts take a reset copy of their own, so that no reset copy drives more than 32 loads.
+
+Table 5 gives release 1.2 against release 1.1 on the targets set for release 1.1.
+
+.. table:: Table 5  Release 1.2 against release 1.1 (run 2026-12-23_release_1_2)
+   :align: left
+
+   ========================  ===========  ================  ==============  ===
+   Figure                    Release 1.1  Release 1.2       Target          Met
+   ========================  ===========  ================  ==============  ===
+   Hold buffers              4,043        4,581             at most 5,281   yes
+   Routed cells              61,175       61,745            at most 62,000  yes
+   Standard-cell area (um2)  9,518.1      9,581.6           at most 9,400   no
+   Power (mW, estimate)      73.3         73.3              below 73.7      yes
+   Hold at FF (ps)           +2.8         +2.7, shift +1.0  at least +2.7   no
+   Setup at SS (ps)          +41.3        +23.4             at least +30    no
+   Skew (ps)                 66.5         70.3              at most 75      yes
+   ========================  ===========  ================  ==============  ===
+
 6 Views
 =======
 
-``make signoff`` wrote the LEF, the late and early Liberty models at SS and FF and the constraints of each mode from the final database, and scripts/read_views.sh read each back in a fresh session: 238 signal pins in the LEF and in every model, and a GDS outline equal to the LEF's (236.304 x 200.880 um). The models are measured on the flat netlist and SPEF with the constraints' derates. Against flat timing under the same budgets, none of the 1,762 arcs of the 222 timed port bits is optimistic by more than 0.4 ps, and the most pessimistic is 18.3 ps, on input hold at SS, from the pin capacitance of the early model (Tunny-OCE Integration Notes, section 7). The clock arrival that the constraints count from is 286.7 ps at SS and 177.5 ps at FF, from the input of the assumed clock-port buffer. The views stage and scripts/check_clock.tcl give the same figure and reference register.
+``make signoff`` wrote the LEF, the late and early Liberty models at SS and FF and the constraints of each mode from the final database, and scripts/read_views.sh read each back in a fresh session: 238 signal pins in the LEF and in every model, and a GDS outline equal to the LEF's (236.304 x 200.880 um). The models are measured on the flat netlist and SPEF with the constraints' derates. Against flat timing under the same budgets, none of the 1,762 arcs of the timed port bits is optimistic by more than 0.4 ps, and the most pessimistic is 17.2 ps (Tunny-OCE Integration Notes, section 7). The clock arrival that the constraints count from is 291.0 ps at SS and 181.0 ps at FF, from the input of the assumed clock-port buffer. The views stage and scripts/check_clock.tcl give the same figure and reference register.
 
 7 Not run, and estimates
 ========================
 
-The SRAMs have typical-only timing views, so every path through them, their hold margins, the power (73.3 mW) and the IR drop are estimates. The DRC deck ran on 101 of the die's 504 windows, as sign-off draws them. The RTL comparison of the final netlist was made with scan_en at 0 and rested on 20,000 random cycles for 124 of its 35,906 compare points. ASAP7 has no LVS deck, so sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. The fault target of each own check was run on release 1.0's final design (the floorplan's on its placed design), and each check failed on its damaged copy; they were not run again on release 1.1's, whose flow changes none of them. Four mutants survive sign-off's draw, and their unit rules are checked by tests/design_rules/run.sh on the RTL, which sign-off does not count. Hold is met by 2.5 ps at TT and 2.8 ps at FF, at a scan hop, which leaves little margin.
+The SRAMs have typical-only timing views, so every path through them, their hold margins, the power (73.3 mW) and the IR drop are estimates. The DRC deck ran on 101 of the die's 504 windows, as sign-off draws them. The RTL comparison of the final netlist was made with scan_en at 0 and rested on 20,000 random cycles for 126 of its 35,986 compare points. ASAP7 has no LVS deck, so sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. The fault target of each own check was run on release 1.2's final design (the floorplan's on its placed design), and each check failed on its damaged copy. The damaged RTL copies of tests/reset_xcheck/run.sh and tests/design_rules/run.sh were not made again. Four mutants survive sign-off's draw, and their unit rules are checked by tests/design_rules/run.sh on the RTL, which sign-off does not count. Hold is met by 1.0 ps at FF in shift mode, on the hop from u_ring_node.command_ack into its synchronizer (+2.7 ps at FF in functional mode, into a lane), which leaves little margin.
+
+These weaknesses are known and not mended:
+
+- The ring node's command handshake decides on its copy of the core reset, which falls asynchronously, in several flops at once (command_pending, command_request, command_outcome and the phase). A fall close to a ring edge could leave the request raised with no command pending, and the core, which takes a request only after seeing it low, would then hold every later command until the next reset of either domain. Clearing the request in the not-ready branch of the idle phase would close it. The not-ready decision of a register read was moved into one flop for the same reason.
+- STATUS tells a framing error from an abort only until the next pass starts, and IRQ_STATUS[1] does not tell them apart.
+- The reference model ends an Output as done, not aborted, when the abort is accepted while the last slot's TLAST beat is held on the pins, against Table 13 of the Tunny-OCE Interface Specification. The testbench does not produce that case.
+- The testbench's core_reset run fails on a race when the ring clock's phase puts its edges on the core clock's (1.5 ns). The committed cases use another phase.
+- The ECO's hold repair with the HB cells can put several in series on one path (run 2026-12-22_hold_buffers_routed).
