@@ -10,7 +10,7 @@ Tunny-OCE Closure Note
 1 Result
 ========
 
-Tunny-OCE is **signed off**. The current release is 1.2, built at commit 53f2dda. ``make signoff`` rebuilt it from a clean checkout at commit 53f2dda with an empty build folder in run 2026-12-23_release_1_2, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 28 checks passed, the lock compared, and six not applicable (frozen, antenna, rebuilt, levels, faults, record), and every own check passed. The release commit differs from 53f2dda in documents, run records, signoff/pending and runs/signoff.csv as that run's ``--record`` wrote it.
+Tunny-OCE is **signed off**. The current release is 1.2, commit f034c1e, built at commit 53f2dda. ``make signoff`` rebuilt it from a clean checkout at commit 53f2dda with an empty build folder in run 2026-12-23_release_1_2, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 28 checks passed, the lock compared, and six not applicable (frozen, antenna, rebuilt, levels, faults, record), and every own check passed. f034c1e differs from 53f2dda in documents, run records, signoff/pending and runs/signoff.csv as that run's ``--record`` wrote it. ``signoff run signoff/tunny_oce.toml --release`` on the same build, with the checkout at f034c1e in the project's workspace, ended SIGNOFF PASS with 29 checks passed, the lock and the comparison with runs/signoff.csv (28 of 28 figures) included.
 
 Release 1.2 changes the RTL for three faults seen at the ports and holds the core at its frozen outline (section 5.2). The standard-cell area set for release 1.1, 9,400 um2, is missed at 9,581.6 um2 and stands in signoff/pending. Tunny-OCE Releases, Table 1, lists every release by its commit; releases 1.0.1 (commit 879a800) and 1.1 (commit b7e1917) stay buildable from their own commits.
 

@@ -33,5 +33,11 @@ A release of Tunny-OCE is one commit of the main line. It is signed off when ``m
                                                          clocks 15 ps ahead of the registers; ECO      hold met by 2.5 ps at TT and 2.8 ps at FF;
                                                          setup repaired to 30 ps; 4,043 hold buffers,  an ECO with the HB cells can stack them on
                                                          61,175 cells, 73.3 mW                         one path (run 2026-12-22_hold_buffers_routed)
+   1.2      f034c1e  run 2026-12-23_release_1_2,         three port faults mended and tested: a read   standard-cell area 9,581.6 um2 against the
+                     built at 53f2dda                    not ready from the fall of rst_n, an Output   9,400 um2 set for release 1.1 (pending);
+                                                         abort at a sector boundary, IRQ_STATUS[1]     hold met by 1.0 ps; the ring node's
+                                                         after a quick start; core outline held at     command handshake can be split by a core
+                                                         the frozen one; 4,581 hold buffers,           reset that falls close to a ring edge;
+                                                         61,745 cells, 73.3 mW                         setup +23.4 ps, below release 1.1's 30 ps
    =======  =======  ==================================  ============================================  ============================================
 

@@ -126,4 +126,4 @@ scripts/power_groups.py groups sign-off's power of each instance (workload activ
 6 Not run
 =========
 
-The build was not repeated, and ``--release`` ran once, on this build with the checkout at the release commit. The cells' figures rest on one thread count (8).
+The build was not repeated. ``signoff run signoff/tunny_oce.toml --release`` ran once, on this build with the checkout at f034c1e, the commit that adds this run's runs/signoff.csv, and ended ``SIGNOFF PASS tunny_oce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the record compared (28 of 28 items). The cells' figures rest on one thread count (8).
