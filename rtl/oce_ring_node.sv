@@ -8,6 +8,7 @@ module oce_ring_node #(
   input  logic         ring_clk,
   input  logic         ring_reset_n,
   input  logic         core_reset_ring_n,
+  input  logic         core_reset_clocked_n,
   input  logic         ring_in_valid,
   input  logic [15:0]  ring_in_data,
   output logic         ring_out_valid,
@@ -155,7 +156,7 @@ module oce_ring_node #(
   end
 
   // The node's copy of the core reset clears at once, while mirror_valid
-  // falls only on the next edge, so both decide a read
+  // falls a few edges later, so both decide a read
   assign header_not_ready = !ring_in_data[15] && (|(header_select & CORE_BACKED)) && !(mirror_valid && core_reset_ring_n);
 
   always_ff @(posedge ring_clk) begin
@@ -277,7 +278,9 @@ module oce_ring_node #(
 
   // Command handshake, ring end. A write while a command is pending is
   // dropped. When it meets the end of the pending command, the outcome
-  // shown is that command's.
+  // shown is that command's. The not-ready branches take the clocked copy
+  // of the core reset, because the asynchronous copy can reach these flops
+  // on different edges and leave the request raised with nothing pending.
   logic command_write;
   logic command_dropped;
   logic command_ended;
@@ -301,7 +304,7 @@ module oce_ring_node #(
       end
       case (command_phase)
         PHASE_IDLE: begin
-          if (command_pending && !core_reset_ring_n) begin
+          if (command_pending && !core_reset_clocked_n) begin
             command_pending <= 1'b0;
             command_outcome <= RESULT_NOT_READY;
             command_ended   <= 1'b1;
@@ -317,7 +320,7 @@ module oce_ring_node #(
             command_outcome <= ack_result;
             command_ended   <= 1'b1;
             command_phase   <= PHASE_RELEASE;
-          end else if (!core_reset_ring_n) begin
+          end else if (!core_reset_clocked_n) begin
             command_pending <= 1'b0;
             command_request <= 1'b0;
             command_outcome <= RESULT_NOT_READY;
@@ -344,7 +347,9 @@ module oce_ring_node #(
 
   // Status mirror. Snapshot data goes straight into the mirror, and the
   // comparison with the previous PASS_COUNT runs a cycle later on ring
-  // registers only.
+  // registers only. The take loads 176 mirror bits and sets the flags, so
+  // it also uses the clocked copy of the core reset and a snapshot goes in
+  // whole or not at all.
   logic        snapshot_take;
   logic        snapshot_taken;
   logic        compare_armed;
@@ -352,10 +357,10 @@ module oce_ring_node #(
   logic [7:0]  previous_abnormal_ends;
   logic        pass_moved;
 
-  assign snapshot_take = snapshot_request_ring && !snapshot_ack && core_reset_ring_n;
+  assign snapshot_take = snapshot_request_ring && !snapshot_ack && core_reset_clocked_n;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_control_clear || !core_reset_ring_n) begin
+    if (ring_control_clear || !core_reset_clocked_n) begin
       snapshot_ack   <= 1'b0;
       mirror_valid   <= 1'b0;
       snapshot_taken <= 1'b0;
