@@ -6,8 +6,9 @@ BACKEND       := flow/backend_settings.tcl
 BACKEND_COMMON := $(BACKEND) flow/backend_common.tcl flow/extract_spef.tcl
 
 .PHONY: scan-stitch cts global-route detail-route eco finish gds \
-        check-clock check-vt check-scan check-layers scan-shift reset-xcheck \
+        check-clock check-vt check-scan check-layers scan-shift reset-xcheck reset-split \
         check-clock-fault check-vt-fault check-scan-fault check-layers-fault scan-shift-fault \
+        reset-split-fault \
         backend-checks signoff views read-views views-fault routed-picture
 
 # ======================================================================
@@ -65,6 +66,9 @@ scan-shift: $(SCAN_NETLIST)
 reset-xcheck: $(BUILD)/final.v
 	bash tests/reset_xcheck/run.sh $(BUILD)/final.v
 
+reset-split:
+	bash tests/reset_split/run.sh
+
 # ----------------------------------------------------------------------
 # Each check on a damaged copy
 # ----------------------------------------------------------------------
@@ -73,6 +77,8 @@ reset-xcheck: $(BUILD)/final.v
 # check_vt: a third of the cells turned SLVT. check_scan: the first
 # lockup latch taken out of its chain. check_layers: a signal wire on
 # M8. The scan shift simulation: one flop's SI tied to its own QN.
+# The reset split test: the ring node's handshake and snapshot take on
+# the asynchronous copy of the core reset again.
 FAULT_ODB ?= $(BUILD)/final.odb
 
 check-clock-fault check-vt-fault check-scan-fault check-layers-fault: $(FAULT_ODB)
@@ -90,13 +96,18 @@ scan-shift-fault: $(SCAN_NETLIST)
 	    | tee $(FAULT)/scan_shift.log
 	grep -q '^FAIL' $(FAULT)/scan_shift.log
 
+reset-split-fault:
+	@mkdir -p $(FAULT)
+	! bash tests/reset_split/run.sh --fault 2>&1 | tee $(FAULT)/reset_split.log
+	grep -q '^fault copy: failing cases: idle_split request_split snapshot_split$$' $(FAULT)/reset_split.log
+
 # ======================================================================
 # Sign-off
 # ======================================================================
 
 # Every stage from the sources to GDS, the sign-off command and every
 # own check. A failure is listed and the rest still run.
-SIGNOFF_CHECKS := check-floorplan check-fanout check-clock check-vt check-scan check-layers scan-shift reset-xcheck read-views
+SIGNOFF_CHECKS := check-floorplan check-fanout check-clock check-vt check-scan check-layers scan-shift reset-xcheck reset-split read-views
 
 backend-checks: $(FINAL)
 	@failed=0; summary=""; \
