@@ -303,7 +303,7 @@ The two clocks are asynchronous in func mode. Commands go from the ring node to 
 7.2 Resets
 ----------
 
-The core reset rst_n and the ring reset ring_rst_n are active low. Each is asserted asynchronously and released through oce_reset_sync in its own domain, which holds two DFFASRHQNx1 flops that clear at once and release on the clock. Each reset is also synchronized into the other domain in the same way. Logic uses the synchronized reset as a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Only control state is reset, and datapath registers and SRAM contents are not. Every clock-gate enable is ORed with its domain's reset, so gated flops see reset edges. Each reset must be held low for at least four cycles of its own clock.
+The core reset rst_n and the ring reset ring_rst_n are active low. Each is asserted asynchronously and released through oce_reset_sync in its own domain, which holds two DFFASRHQNx1 flops that clear at once and release on the clock. Each reset is also synchronized into the other domain in the same way. The ring-domain synchronizer of rst_n has a third DFFASRHQNx1 beside its second stage, without the clear, which gives a clocked copy that falls on the ring_clk edge after rst_n falls and rises with the asynchronous copy. The ring node's command handshake and snapshot take decide from that one flop, because the asynchronous copy could reach their several flops on different edges, and only the read decision, sampled by one flop, uses the asynchronous copy. Logic uses the synchronized reset as a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Only control state is reset, and datapath registers and SRAM contents are not. Every clock-gate enable is ORed with its domain's reset, so gated flops see reset edges. Each reset must be held low for at least four cycles of its own clock.
 
 Table 11 gives the release. Edge 1 is the first rising edge of the domain's clock at which its reset input is high.
 
