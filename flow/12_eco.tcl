@@ -25,8 +25,9 @@ proc run_stage {script args} {
 
 # A session that finds nothing to repair exits with status 3 and writes
 # nothing, and the next one starts from its input
-proc repair_session {mode input output spef balance} {
-    set status [run_stage eco_repair.tcl ECO_MODE $mode ECO_IN $input ECO_OUT $output ECO_SPEF $spef ECO_BALANCE $balance]
+proc repair_session {mode input output spef round} {
+    set status [run_stage eco_repair.tcl ECO_MODE $mode ECO_IN $input ECO_OUT $output ECO_SPEF $spef \
+                    ECO_BALANCE [expr {$round == 1 && $mode eq "func"}] ECO_ROUND $round]
     if {$status ni {0 3}} {
         utl::error FLW 124 "$mode repair stopped"
     }
@@ -43,11 +44,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set edit   $build_dir/12_eco_edit_$round.odb
     set routed $build_dir/12_eco_routed_$round.odb
 
-    set func_status [repair_session func $current $func $spef [expr {$round == 1}]]
+    set func_status [repair_session func $current $func $spef $round]
     if {$func_status == 3} {
         set func $current
     }
-    set shift_status [repair_session shift $func $edit $spef 0]
+    set shift_status [repair_session shift $func $edit $spef $round]
     if {$shift_status == 3} {
         set edit $func
     }
@@ -69,7 +70,7 @@ set clean 1
 if {![info exists checked]} {
     set spef $build_dir/12_eco_final.spef
     foreach mode {func shift} {
-        set status [run_stage eco_repair.tcl ECO_MODE $mode ECO_IN $current ECO_OUT "" ECO_SPEF $spef ECO_BALANCE 0]
+        set status [run_stage eco_repair.tcl ECO_MODE $mode ECO_IN $current ECO_OUT "" ECO_SPEF $spef ECO_BALANCE 0 ECO_ROUND 0]
         if {$status ni {0 3}} {
             utl::error FLW 126 "the $mode check of the routed database stopped"
         }

@@ -283,7 +283,13 @@ if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin $eco_setup_margin
+    # Setup is repaired to its margin in the first round, and later only
+    # where it misses. In a second round repair_timing stopped on
+    # GRT-0703 at an SRAM data pin while it raised a met path to the
+    # margin.
+    if {$::env(ECO_ROUND) == 1 || [dict get $misses setup_ps] < 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
     repair_hold $eco_hold_margin
 } else {
     repair_hold $eco_hold_margin
