@@ -2,13 +2,10 @@
 // oce_reset_sync.sv        Reset synchronizer, asynchronous assert
 // ======================================================================
 
-module oce_reset_sync #(
-  parameter bit CLOCKED_COPY = 1'b0
-) (
+module oce_reset_sync (
   input  logic clk,
   input  logic reset_n,
-  output logic reset_n_sync,
-  output logic reset_n_clocked
+  output logic reset_n_sync
 );
 
   // The cell has only QN. The first stage is preset and the second cleared
@@ -34,24 +31,5 @@ module oce_reset_sync #(
   );
 
   assign reset_n_sync = ~second_stage_n;
-
-  // Clocked copy: a second stage without the clear. It falls on the first
-  // clock edge after reset_n falls and rises with reset_n_sync, so logic
-  // that takes the reset into several flops sees it change on one edge.
-  if (CLOCKED_COPY) begin : g_clocked_copy
-    logic clocked_stage_n;
-
-    DFFASRHQNx1_ASAP7_75t_L u_clocked_stage (
-      .CLK    (clk),
-      .D      (first_stage_n),
-      .RESETN (1'b1),
-      .SETN   (1'b1),
-      .QN     (clocked_stage_n)
-    );
-
-    assign reset_n_clocked = ~clocked_stage_n;
-  end else begin : g_no_clocked_copy
-    assign reset_n_clocked = reset_n_sync;
-  end
 
 endmodule

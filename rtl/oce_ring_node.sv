@@ -8,7 +8,6 @@ module oce_ring_node #(
   input  logic         ring_clk,
   input  logic         ring_reset_n,
   input  logic         core_reset_ring_n,
-  input  logic         core_reset_clocked_n,
   input  logic         ring_in_valid,
   input  logic [15:0]  ring_in_data,
   output logic         ring_out_valid,
@@ -131,6 +130,18 @@ module oce_ring_node #(
 
   assign ring_clear         = !ring_tree_n;
   assign ring_control_clear = !ring_control_tree_n;
+
+  // Clocked copy of the core reset. core_reset_ring_n clears at once and
+  // so can reach several flops on different edges. The handshake and the
+  // snapshot take load several flops at once, so they decide from this
+  // one register instead, which falls an edge later and rises an edge
+  // after core_reset_ring_n.
+  logic core_reset_clocked_n;
+
+  (* keep *)
+  always_ff @(posedge ring_clk) begin
+    core_reset_clocked_n <= core_reset_ring_n;
+  end
 
   // Header decode into one select bit per register, so that no address
   // bit fans out to the whole read mux

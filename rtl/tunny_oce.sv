@@ -54,37 +54,30 @@ module tunny_oce #(
   logic core_reset_sync_n;
   logic ring_reset_sync_n;
   logic core_reset_ring_n;
-  logic core_reset_ring_clocked_n;
   logic ring_reset_core_n;
 
   oce_reset_sync u_core_reset_sync (
-    .clk             (clk),
-    .reset_n         (rst_n),
-    .reset_n_sync    (core_reset_sync_n),
-    .reset_n_clocked ()
+    .clk          (clk),
+    .reset_n      (rst_n),
+    .reset_n_sync (core_reset_sync_n)
   );
 
   oce_reset_sync u_ring_reset_sync (
-    .clk             (ring_clk),
-    .reset_n         (ring_rst_n),
-    .reset_n_sync    (ring_reset_sync_n),
-    .reset_n_clocked ()
+    .clk          (ring_clk),
+    .reset_n      (ring_rst_n),
+    .reset_n_sync (ring_reset_sync_n)
   );
 
-  oce_reset_sync #(
-    .CLOCKED_COPY (1'b1)
-  ) u_core_reset_ring_sync (
-    .clk             (ring_clk),
-    .reset_n         (rst_n),
-    .reset_n_sync    (core_reset_ring_n),
-    .reset_n_clocked (core_reset_ring_clocked_n)
+  oce_reset_sync u_core_reset_ring_sync (
+    .clk          (ring_clk),
+    .reset_n      (rst_n),
+    .reset_n_sync (core_reset_ring_n)
   );
 
   oce_reset_sync u_ring_reset_core_sync (
-    .clk             (clk),
-    .reset_n         (ring_rst_n),
-    .reset_n_sync    (ring_reset_core_n),
-    .reset_n_clocked ()
+    .clk          (clk),
+    .reset_n      (ring_rst_n),
+    .reset_n_sync (ring_reset_core_n)
   );
 
   // Reset tree, first level: one kept register per unit copy
@@ -597,7 +590,6 @@ module tunny_oce #(
     .ring_clk             (ring_clk),
     .ring_reset_n         (ring_reset_sync_n),
     .core_reset_ring_n    (core_reset_ring_n),
-    .core_reset_clocked_n (core_reset_ring_clocked_n),
     .ring_in_valid        (ring_in_valid),
     .ring_in_data         (ring_in_data),
     .ring_out_valid       (ring_out_valid),

@@ -343,8 +343,8 @@ module reset_split_tb;
     #(DEPOSIT_NS);
     split_edge = ring_edge;
     if (clocked_miss) begin
-      edge_gave = !dut.u_core_reset_ring_sync.g_clocked_copy.u_clocked_stage.QN;
-      dut.u_core_reset_ring_sync.g_clocked_copy.u_clocked_stage.QN = 1'b0;
+      edge_gave = dut.u_ring_node.core_reset_clocked_n;
+      dut.u_ring_node.core_reset_clocked_n = 1'b1;
       $display("split at edge %0d (%0.2f ns), command written at edge %0d, %s phase: clocked copy took %b, set to 1",
                split_edge, $realtime, write_edge, phase_name, edge_gave);
     end else begin
@@ -370,7 +370,8 @@ module reset_split_tb;
             $sformatf("COMMAND_STATUS 0x%04h before edge %0d", value, data_edge));
 
     // Release after the hold, with a COMMAND write whose header is taken on
-    // the first edge at which rst_n is high and its data on the second
+    // the second edge at which rst_n is high and its data on the third, the
+    // first edge on which the clocked copy lets a write run
     while ($realtime < fall_time + SPLIT_HOLD * CLK_PERIOD) begin
       @(negedge ring_clk);
     end
@@ -382,12 +383,13 @@ module reset_split_tb;
         release_time = $realtime;
       end
     join_none
+    @(negedge ring_clk);
     ring_words(header_of(1'b1, ADDRESS_COMMAND), 16'(CODE_NONE), header_back, data_back, release_edge);
     check_write(ADDRESS_COMMAND, 16'(CODE_NONE), header_back, data_back);
     $display("rst_n low for %0.2f ns, command %0d taken at edge %0d, high edge %0d",
              release_time - fall_time, CODE_NONE, release_edge, high_edges);
-    if (high_edges != 2) begin
-      verdict(1'b0, "command written on the second edge with rst_n high",
+    if (high_edges != 3) begin
+      verdict(1'b0, "command written on the third edge with rst_n high",
               $sformatf("written on high edge %0d", high_edges));
     end
 

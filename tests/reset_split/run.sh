@@ -71,7 +71,8 @@ if [ -z "$rtl" ]; then
 fi
 
 # The fault copy restores the node before the clocked copy: every use of
-# core_reset_clocked_n but the port takes the asynchronous copy again.
+# core_reset_clocked_n but its declaration and register takes the
+# asynchronous copy again.
 if [ "$fault" -eq 1 ]; then
   build=$build/fault
   rm -rf "$build/rtl"
@@ -91,9 +92,9 @@ if [ "$fault" -eq 1 ]; then
     finish
   fi
   uses=$(grep -c '\bcore_reset_clocked_n\b' "$node")
-  sed -i -E '/^\s*input\s+logic\s+core_reset_clocked_n\s*,/!s/\bcore_reset_clocked_n\b/core_reset_ring_n/g' "$node"
+  sed -i -E '/^\s*logic\s+core_reset_clocked_n\s*;|^\s*core_reset_clocked_n\s*<=/!s/\bcore_reset_clocked_n\b/core_reset_ring_n/g' "$node"
   left=$(grep -c '\bcore_reset_clocked_n\b' "$node")
-  if [ "$left" -ne 1 ] || [ "$uses" -le 1 ]; then
+  if [ "$left" -ne 2 ] || [ "$uses" -le 2 ]; then
     result setup "fault copy: $uses uses of core_reset_clocked_n before, $left after"
     finish
   fi
