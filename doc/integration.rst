@@ -82,14 +82,14 @@ rst_n is asserted asynchronously. Its release is synchronized inside the block, 
 
 rst_n resets the core and ring_rst_n the ring node, both active low. Either may be asserted at any time and must be held low for at least four cycles of its own clock. The two may be released in either order. The core's units run from the fifth clk edge at which rst_n is high, and the ring node takes its first ring word at the fourth ring_clk edge at which ring_rst_n is high (Tunny-OCE Specification, section 7.2).
 
-A core reset alone stops the core at once. s_axis_tready and m_axis_tvalid fall with rst_n, so no stream transfer completes on the edge after it falls, and a running pass is lost. The ring node runs on and answers for the core as not ready until the core is out of reset. After the release only Ingest or Encode may start, and the input discards beats up to and including the first TLAST.
+A core reset alone stops the core at once. s_axis_tready and m_axis_tvalid fall with rst_n, so no stream transfer completes on the edge after it falls, and a running pass is lost. The ring node runs on and answers for the core as not ready until the first status snapshot after the release, and a command pending when rst_n falls ends with result 5 (Tunny-OCE Interface Specification, sections 3.2 and 5.3). After the release only Ingest or Encode may start, and the input discards beats up to and including the first TLAST.
 
 A ring reset alone stops the ring node at once. ring_out_valid and irq fall, ring words are dropped and a pending command or interrupt event is lost. A running pass completes with the command it captured, and both streams run on.
 
 6 Scan
 ======
 
-Full scan runs in 8 chains from scan_in[7:0] to scan_out[7:0], each of 1,412 flops, with 2 lockup latches where chains pass between the clk and ring_clk flops. The scan flops' outputs are inverted (SDFHx1 has only QN), so a chain inverts its data at every flop. In shift mode scan_en is 1 and one 10 ns tester clock drives both clk and ring_clk. In func mode the SoC must hold scan_en and scan_in at 0. The order of every chain is written to scan_chains.txt beside the final database, and tests/scan_shift/run.sh shifts a pattern through every chain of the final netlist.
+Full scan runs in 8 chains from scan_in[7:0] to scan_out[7:0], each of 1,416 flops, with 3 lockup latches where chains pass between the clk and ring_clk flops. The scan flops' outputs are inverted (SDFHx1 has only QN), so a chain inverts its data at every flop. In shift mode scan_en is 1 and one 10 ns tester clock drives both clk and ring_clk. In func mode the SoC must hold scan_en and scan_in at 0. The order of every chain is written to scan_chains.txt beside the final database, and tests/scan_shift/run.sh shifts a pattern through every chain of the final netlist.
 
 7 Views
 =======

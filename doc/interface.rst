@@ -160,7 +160,7 @@ Every word the node takes leaves on ring_out_valid and ring_out_data, which are 
 
 A write takes effect on the edge that takes its data word. A read returns the register's value as it stands before that edge. Writes to read-only registers and to unused addresses are served and ignored, and reads of unused addresses return 0.
 
-The node answers reads of core registers as not ready from the moment rst_n falls until the first status snapshot after both the core and the node have been released. The node's copy of the core reset clears asynchronously, so this starts without delay. After the later of the two releases the first snapshot arrives within 16 ring_clk cycles, counted from the later rising edge of rst_n and ring_rst_n. A read is judged at its header. A packet whose header leaves not ready carries 0, and one whose header leaves ready carries the last snapshot taken before its data word, even if rst_n has fallen in between. The command handshake and the snapshot take use a clocked copy of the core reset, held in one flop. It falls on the first ring_clk edge after rst_n falls, or on the second when rst_n falls within the setup window of the first, and it rises with the node's asynchronous copy on the second ring_clk edge at which rst_n is high. A COMMAND write is refused as not ready when the clocked copy is low after the edge that takes it. A COMMAND write taken on the first ring_clk edge at which rst_n is high therefore ends with result 5, and one taken on the second runs.
+The node answers reads of core registers as not ready from the moment rst_n falls until the first status snapshot after both the core and the node have been released. The node's copy of the core reset clears asynchronously, so this starts without delay. After the later of the two releases the first snapshot arrives within 16 ring_clk cycles, counted from the later rising edge of rst_n and ring_rst_n. A read is judged at its header. A packet whose header leaves not ready carries 0, and one whose header leaves ready carries the last snapshot taken before its data word, even if rst_n has fallen in between. The command handshake and the snapshot take use a clocked copy of the core reset, a register of the asynchronous copy. It falls on the first ring_clk edge after rst_n falls, or on the second when rst_n falls within the setup window of the first, and it rises on the third ring_clk edge at which rst_n is high, one edge after the asynchronous copy. A COMMAND write is refused as not ready when the clocked copy is low after the edge that takes it. A COMMAND write taken on the first or second ring_clk edge at which rst_n is high therefore ends with result 5, and one taken on the third runs.
 
 3.3 Ring reset
 --------------
@@ -290,7 +290,7 @@ The core checks a command in a fixed order. An abort is always accepted. Any oth
 
 A pass stays busy for a few edges after its last beat or its last SRAM write, while its end passes through the units. Busy falls within 16 core cycles after the last beat of an input pass, the last transfer of an Output and the last column issue of a Decode, whichever ends the pass. A start decided while a pass is busy is refused with result 2, so software should start the next pass only after the pass-end interrupt (section 6).
 
-A COMMAND write while a command is pending is dropped. COMMAND takes the written code, but the pending command keeps the code it carries. Result 6 is stored and IRQ_STATUS[2] is set on the edge that takes the write. The pending command goes on, and its own result replaces the 6 when it completes. When the drop and the completion fall on the same edge, the completed command's result is stored. A COMMAND write refused as not ready sends no request and ends with result 5 one cycle later. A command pending when rst_n falls ends with result 5 on the edge after the clocked copy falls, which is the second ring_clk edge after the fall, or the third when the fall lies within the setup window of the first. This holds whether or not the core had taken the command, and the core never takes it after its release. Only a result that reaches the node before that edge, or on it, is stored instead.
+A COMMAND write while a command is pending is dropped. COMMAND takes the written code, but the pending command keeps the code it carries. Result 6 is stored and IRQ_STATUS[2] is set on the edge that takes the write. The pending command goes on, and its own result replaces the 6 when it completes. When the drop and the completion fall on the same edge, the completed command's result is stored. A COMMAND write refused as not ready sends no request and ends with result 5 one cycle later. A command pending when rst_n falls ends with result 5 on the edge after the clocked copy falls, which is the second ring_clk edge after the fall, or the third when the fall lies within the setup window of the first. A COMMAND write taken before the clocked copy has fallen is pending when it falls and ends in the same way. This holds whether or not the core had taken the command, and the core never takes it after its release. Only a result that reaches the node before that edge, or on it, is stored instead.
 
 6 Interrupt
 ===========

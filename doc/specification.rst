@@ -303,7 +303,7 @@ The two clocks are asynchronous in func mode. Commands go from the ring node to 
 7.2 Resets
 ----------
 
-The core reset rst_n and the ring reset ring_rst_n are active low. Each is asserted asynchronously and released through oce_reset_sync in its own domain, which holds two DFFASRHQNx1 flops that clear at once and release on the clock. Each reset is also synchronized into the other domain in the same way. The ring-domain synchronizer of rst_n has a third DFFASRHQNx1 beside its second stage, without the clear, which gives a clocked copy that falls on the ring_clk edge after rst_n falls and rises with the asynchronous copy. The ring node's command handshake and snapshot take decide from that one flop, because the asynchronous copy could reach their several flops on different edges, and only the read decision, sampled by one flop, uses the asynchronous copy. Logic uses the synchronized reset as a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Only control state is reset, and datapath registers and SRAM contents are not. Every clock-gate enable is ORed with its domain's reset, so gated flops see reset edges. Each reset must be held low for at least four cycles of its own clock.
+The core reset rst_n and the ring reset ring_rst_n are active low. Each is asserted asynchronously and released through oce_reset_sync in its own domain, which holds two DFFASRHQNx1 flops that clear at once and release on the clock. Each reset is also synchronized into the other domain in the same way. The ring node registers its copy of rst_n once more, and this clocked copy falls on the ring_clk edge after rst_n falls and rises one edge after the asynchronous copy. The ring node's command handshake and snapshot take decide from that one register, because the asynchronous copy could reach their several flops on different edges, and only the read decision, sampled by one flop, uses the asynchronous copy. Logic uses the synchronized reset as a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Only control state is reset, and datapath registers and SRAM contents are not. Every clock-gate enable is ORed with its domain's reset, so gated flops see reset edges. Each reset must be held low for at least four cycles of its own clock.
 
 Table 11 gives the release. Edge 1 is the first rising edge of the domain's clock at which its reset input is high.
 
@@ -558,6 +558,7 @@ Table 18 gives the project's own checks. The results on the final design are fro
    ===========================  =================================================================================  ==========================================================================  ======================================================
    tests/reset_xcheck/run.sh    four-state reset simulation in Icarus, no control output unknown after each reset  6 passed on the RTL and on the final netlist                                3 of 6 failed with the s_axis_tready reset removed
    tests/design_rules/run.sh    the unit rules of Table 17, bound into the RTL over the eleven testbench runs      11 passed on the RTL                                                        11 of 11 failed on each of the four mutants
+   tests/reset_split/run.sh     core reset falls split across ring node flops, five cases in Icarus                19 passed on the RTL                                                        3 of 5 cases failed on the --fault copy
    tests/run_lanes.sh           lane bench for 0 to 4 erasures, and Decode at LANES 1, 2 and 4                     4 passed, lane latency 9 edges, Decode issue 4,096, 2,048 and 1,024 cycles
    scripts/check_floorplan.tcl  floorplan and scan targets on the placed design                                    9 passed, utilization 52.9%, aspect 1.18                                    failed with u_sb0 turned R0
    scripts/check_fanout.tcl     loads of every register through buffers and inverters                              passed, 29 loads at most                                                    failed on runs 2026-12-20_placed and _frozen_route
