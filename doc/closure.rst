@@ -12,6 +12,8 @@ Tunny-OCE Closure Note
 
 Tunny-OCE is **signed off**. The current release is 1.2, commit f034c1e, built at commit 53f2dda. ``make signoff`` rebuilt it from a clean checkout at commit 53f2dda with an empty build folder in run 2026-12-23_release_1_2, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 28 checks passed, the lock compared, and six not applicable (frozen, antenna, rebuilt, levels, faults, record), and every own check passed. f034c1e differs from 53f2dda in documents, run records, signoff/pending and runs/signoff.csv as that run's ``--record`` wrote it. ``signoff run signoff/tunny_oce.toml --release`` on the same build, with the checkout at f034c1e in the project's workspace, ended SIGNOFF PASS with 29 checks passed, the lock and the comparison with runs/signoff.csv (28 of 28 figures) included.
 
+The main line is ahead of release 1.2 and is not signed off. Its ring node takes the command handshake and the snapshot take from one clocked register of the core reset (section 7), and its ECO repairs setup in later rounds only where it misses. A layout of an earlier form of that change, run 2026-12-23_reset_split_layout at commit ed59137, passed every own check but ended SIGNOFF FAIL on the crossings check, because its clocked copy sampled the first stage of a reset synchronizer. The present form has not been laid out.
+
 Release 1.2 changes the RTL for three faults seen at the ports and holds the core at its frozen outline (section 5.2). The standard-cell area set for release 1.1, 9,400 um2, is missed at 9,581.6 um2 and stands in signoff/pending. Tunny-OCE Releases, Table 1, lists every release by its commit; releases 1.0.1 (commit 879a800) and 1.1 (commit b7e1917) stay buildable from their own commits.
 
 2 Targets
@@ -166,8 +168,8 @@ The SRAMs have typical-only timing views, so every path through them, their hold
 
 These weaknesses are known and not mended:
 
-- The ring node's command handshake decides on its copy of the core reset, which falls asynchronously, in several flops at once (command_pending, command_request, command_outcome and the phase). A fall close to a ring edge could leave the request raised with no command pending, and the core, which takes a request only after seeing it low, would then hold every later command until the next reset of either domain. Clearing the request in the not-ready branch of the idle phase would close it. The not-ready decision of a register read was moved into one flop for the same reason.
+- Release 1.2's ring node decides its command handshake and snapshot take on its copy of the core reset, which falls asynchronously, in several flops at once. A fall close to a ring edge can leave the request raised with no command pending, after which the core takes no command until the next reset of either domain, or load part of a snapshot into the mirror. The main line's RTL takes both from one clocked register (Tunny-OCE Specification, section 7.2), and tests/reset_split/run.sh forces both splits, but that RTL has not been laid out. The other resets that fall asynchronously into several flops were read in the RTL for the same cause (run 2026-12-23_reset_split_layout), and no forced split of them was simulated.
 - STATUS tells a framing error from an abort only until the next pass starts, and IRQ_STATUS[1] does not tell them apart.
 - The reference model ends an Output as done, not aborted, when the abort is accepted while the last slot's TLAST beat is held on the pins, against Table 13 of the Tunny-OCE Interface Specification. The testbench does not produce that case.
 - The testbench's core_reset run fails on a race when the ring clock's phase puts its edges on the core clock's (1.5 ns). The committed cases use another phase.
-- The ECO's hold repair with the HB cells can put several in series on one path (run 2026-12-22_hold_buffers_routed).
+- The ECO's hold repair with the HB cells can put several in series on one path (run 2026-12-22_hold_buffers_routed). In run 2026-12-23_reset_split_layout six HB4xp67 lay in series on the path to u_sb0's wd_in[0], which then had +4.2 ps of setup, and that branch had 236.1 ps of hold slack at FF after the route.

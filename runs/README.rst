@@ -39,6 +39,8 @@ Each row is one run of the flow. Timing is setup and hold at the slow and fast c
    2026-12-22_eco_plain_hold.rst       GDS, sign-off    +44.1     0.0       +3.1     0         0        9,554
    2026-12-23_port_faults.rst          GDS, sign-off    +26.2     0.0       +1.0     0         0        9,521
    2026-12-23_release_1_2.rst          GDS, sign-off    +23.4     0.0       +1.0     0         0        9,582
+   2026-12-23_reset_split_layout.rst   12_eco, stopped  +4.2      0.0       -6.0     0         0        9,555
+   2026-12-23_reset_split_layout.rst   GDS, sign-off    +5.1      0.0       +7.6     0         0        9,586
    ==================================  ===============  ========  ========  =======  ========  =======  =======
 
 Overflow is the global placer's estimate (GPL-0041) up to placement and the global router's after it. From 2026-12-21 the timing figures of a GDS are sign-off's, with extracted parasitics, and hold is the worst of both modes (the functional mode alone met hold in 2026-12-21_closure and 2026-12-21_clean_rebuild). ``runs/placed.png`` shows the placed design of 2026-12-20_placed.rst: SRAMs dark with their halos, flops blue, logic green, buffers orange, taps grey and signal pins red. ``runs/routed.png`` shows the final design of 2026-12-22_release_1_1.rst with its signal wires coloured by layer.

@@ -16,7 +16,9 @@ The picture is the final routed design of run 2026-12-23_release_1_2: the syndro
 
 The design is **signed off**. The current release is **1.2, commit f034c1e**, built at commit 53f2dda. `make signoff` rebuilt it from a clean checkout at 53f2dda with an empty build folder in run 2026-12-23_release_1_2, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks, in 2 hours 48 minutes at 8 threads. The sign-off command ended **SIGNOFF PASS** (28 checks passed, the lock compared, six not applicable), and every project check passed. `signoff run signoff/tunny_oce.toml --release` on that run's build, with the checkout at f034c1e, ended **SIGNOFF PASS** (29 checks passed, the lock and the comparison with runs/signoff.csv included). Release 1.2 mends three faults seen at the ports: a core-register read is answered as not ready from the moment rst_n falls, an Output abort accepted as beat 0 of the next sector loads the output register drops that sector, and IRQ_STATUS[1] follows a count of abnormal pass ends carried in the status snapshot, so a quick start no longer loses it. The core outline stays the one frozen at RTL freeze. The standard-cell area, 9,581.6 um2, misses the 9,400 um2 set for release 1.1 and stands in signoff/pending. doc/releases.rst lists every release by its commit, the run that signed it off, what changed and what stays open; releases 1.0.1 (commit 879a800) and 1.1 (commit b7e1917) stay buildable from their own commits.
 
-The RTL was frozen at commit 805e063. After the freeze it changed twice for the fanout report of a routed run: the column issue's group and retry selects (commit 160420a) and the SRAM ownership copies (commit f93ad4a) drove 32 functional loads and the next flop's scan input. For release 1.2 it changed for the three port faults (commits 85f4409 and 95ef94c) and for two reset copies that the mends took over 32 loads (commit 53f2dda). Tunny-OCE is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply.
+The main line is ahead of release 1.2 and is **not signed off**. Its ring node takes the command handshake and the snapshot take from one clocked register of the core reset, so that a core reset falling close to a ring edge can no longer leave the request to the core raised or part of a snapshot in the mirror, and tests/reset_split/run.sh forces those splits in simulation. Its ECO repairs setup in later rounds only where it misses (commit ed59137). Run 2026-12-23_reset_split_layout laid out an earlier form of the mend at ed59137: every own check passed, and the sign-off command ended SIGNOFF FAIL on its crossings check alone, because that form sampled the first stage of a reset synchronizer. The present form has not been laid out, so the figures below are still release 1.2's.
+
+The RTL was frozen at commit 805e063. After the freeze it changed twice for the fanout report of a routed run: the column issue's group and retry selects (commit 160420a) and the SRAM ownership copies (commit f93ad4a) drove 32 functional loads and the next flop's scan input. For release 1.2 it changed for the three port faults (commits 85f4409 and 95ef94c) and for two reset copies that the mends took over 32 loads (commit 53f2dda). After release 1.2 it changed in the ring node for the reset split (commits f1c53e1 and c1e82d2). Tunny-OCE is one flat level with no hardened block inside, so flat timing across a hierarchy does not apply.
 
 Table 1 gives each target against its measured figure, from run 2026-12-23_release_1_2 unless another run is named.
 
@@ -49,7 +51,7 @@ Table 1 gives each target against its measured figure, from run 2026-12-23_relea
 | Coverage | 90% of lines and branches | 100% and 99.51% | `signoff run` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; the four survivors' unit rules are checked by tests/design_rules/run.sh | `signoff run` |
 
-Closed: the specification, the reference model, the RTL and its testbench, with the three port faults of release 1.1 mended and tested, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets and the die area, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup and hold in both modes at every corner, the clock targets (insertion, skew, port registers), slew and capacitance, the scan ports' budgets, register fanout, the SLVT share, the scan chains, the four-state reset check, the hand-off views, each read back, with timing models within 2 ps of flat timing on every port arc, and the targets set for release 1.1 for hold buffers, routed cells, power and skew. Open: the standard-cell area set for release 1.1, 181.6 um2 over its 9,400 um2 (signoff/pending). Release 1.2 also keeps less margin than release 1.1 was asked for, +23.4 ps of setup against 30 ps and +1.0 ps of shift-mode hold at FF against 2.7 ps (doc/closure.rst, Table 5). Those margins were targets of release 1.1 only, and no target was set for release 1.2 beyond the specification's. Thin margins, weaknesses and what was not run are listed in doc/closure.rst, section 7. Hold is met by 1.0 ps at FF in shift mode, on the hop from u_ring_node.command_ack into its synchronizer, and by 2.7 ps at FF in functional mode. Setup is met by 23.4 ps, less than the 30 ps set for release 1.1. The ECO's hold repair can put several HB4xp67 in series on one path, as it did in run 2026-12-22_hold_buffers_routed; the released build has no such path. The ring node's command handshake samples the asynchronously falling copy of the core reset in several flops, which a fall close to a ring edge could split so that a request stays raised (doc/closure.rst, section 7). No ECO script or RTL patch is kept outside the flow: the ECO stage is part of `make signoff`. The power, the IR drop and every SRAM path rest on typical-only SRAM views and are estimates.
+Closed: the specification, the reference model, the RTL and its testbench, with the three port faults of release 1.1 mended and tested, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets and the die area, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup and hold in both modes at every corner, the clock targets (insertion, skew, port registers), slew and capacitance, the scan ports' budgets, register fanout, the SLVT share, the scan chains, the four-state reset check, the hand-off views, each read back, with timing models within 2 ps of flat timing on every port arc, and the targets set for release 1.1 for hold buffers, routed cells, power and skew. Open: the standard-cell area set for release 1.1, 181.6 um2 over its 9,400 um2 (signoff/pending). Release 1.2 also keeps less margin than release 1.1 was asked for, +23.4 ps of setup against 30 ps and +1.0 ps of shift-mode hold at FF against 2.7 ps (doc/closure.rst, Table 5). Those margins were targets of release 1.1 only, and no target was set for release 1.2 beyond the specification's. Thin margins, weaknesses and what was not run are listed in doc/closure.rst, section 7. Hold is met by 1.0 ps at FF in shift mode, on the hop from u_ring_node.command_ack into its synchronizer, and by 2.7 ps at FF in functional mode. Setup is met by 23.4 ps, less than the 30 ps set for release 1.1. The ECO's hold repair can put several HB4xp67 in series on one path, as it did in run 2026-12-22_hold_buffers_routed; the released build has no such path. Release 1.2's ring node samples the asynchronously falling copy of the core reset in several flops, which a fall close to a ring edge could split so that a request stays raised; the main line's mend is not laid out (doc/closure.rst, section 7). No ECO script or RTL patch is kept outside the flow: the ECO stage is part of `make signoff`. The power, the IR drop and every SRAM path rest on typical-only SRAM views and are estimates.
 
 ## Hand-off
 
