@@ -10,7 +10,7 @@ Tunny-OCE Closure Note
 1 Result
 ========
 
-Tunny-OCE is **signed off**. The current release is 1.2, commit f034c1e, built at commit 53f2dda. ``make signoff`` rebuilt it from a clean checkout at commit 53f2dda with an empty build folder in run 2026-12-23_release_1_2, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 28 checks passed, the lock compared, and six not applicable (frozen, antenna, rebuilt, levels, faults, record), and every own check passed. f034c1e differs from 53f2dda in documents, run records, signoff/pending and runs/signoff.csv as that run's ``--record`` wrote it. ``signoff run signoff/tunny_oce.toml --release`` on the same build, with the checkout at f034c1e in the project's workspace, ended SIGNOFF PASS with 29 checks passed, the lock and the comparison with runs/signoff.csv (28 of 28 figures) included.
+Tunny-OCE release 1.2, commit f034c1e, is **signed off** and is the current release, built at commit 53f2dda. ``make signoff`` rebuilt it from a clean checkout at commit 53f2dda with an empty build folder in run 2026-12-23_release_1_2, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks. The sign-off command ended SIGNOFF PASS with 28 checks passed, the lock compared, and six not applicable (frozen, antenna, rebuilt, levels, faults, record), and every own check passed. f034c1e differs from 53f2dda in documents, run records, signoff/pending and runs/signoff.csv as that run's ``--record`` wrote it. ``signoff run signoff/tunny_oce.toml --release`` on the same build, with the checkout at f034c1e in the project's workspace, ended SIGNOFF PASS with 29 checks passed, the lock and the comparison with runs/signoff.csv (28 of 28 figures) included.
 
 The main line is ahead of release 1.2 and is not signed off. Its ring node takes the command handshake and the snapshot take from one clocked register of the core reset (section 7), and its ECO repairs setup in later rounds only where it misses. A layout of an earlier form of that change, run 2026-12-23_reset_split_layout at commit ed59137, passed every own check but ended SIGNOFF FAIL on the crossings check, because its clocked copy sampled the first stage of a reset synchronizer. The present form has not been laid out.
 

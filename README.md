@@ -14,7 +14,7 @@ The picture is the final routed design of run 2026-12-23_release_1_2: the syndro
 
 ## Status
 
-The design is **signed off**. The current release is **1.2, commit f034c1e**, built at commit 53f2dda. `make signoff` rebuilt it from a clean checkout at 53f2dda with an empty build folder in run 2026-12-23_release_1_2, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks, in 2 hours 48 minutes at 8 threads. The sign-off command ended **SIGNOFF PASS** (28 checks passed, the lock compared, six not applicable), and every project check passed. `signoff run signoff/tunny_oce.toml --release` on that run's build, with the checkout at f034c1e, ended **SIGNOFF PASS** (29 checks passed, the lock and the comparison with runs/signoff.csv included). Release 1.2 mends three faults seen at the ports: a core-register read is answered as not ready from the moment rst_n falls, an Output abort accepted as beat 0 of the next sector loads the output register drops that sector, and IRQ_STATUS[1] follows a count of abnormal pass ends carried in the status snapshot, so a quick start no longer loses it. The core outline stays the one frozen at RTL freeze. The standard-cell area, 9,581.6 um2, misses the 9,400 um2 set for release 1.1 and stands in signoff/pending. doc/releases.rst lists every release by its commit, the run that signed it off, what changed and what stays open; releases 1.0.1 (commit 879a800) and 1.1 (commit b7e1917) stay buildable from their own commits.
+Release **1.2, commit f034c1e**, is **signed off** and is the current release, built at commit 53f2dda. `make signoff` rebuilt it from a clean checkout at 53f2dda with an empty build folder in run 2026-12-23_release_1_2, from synthesis through the ECO stage, the views, the sign-off command and the project's own checks, in 2 hours 48 minutes at 8 threads. The sign-off command ended **SIGNOFF PASS** (28 checks passed, the lock compared, six not applicable), and every project check passed. `signoff run signoff/tunny_oce.toml --release` on that run's build, with the checkout at f034c1e, ended **SIGNOFF PASS** (29 checks passed, the lock and the comparison with runs/signoff.csv included). Release 1.2 mends three faults seen at the ports: a core-register read is answered as not ready from the moment rst_n falls, an Output abort accepted as beat 0 of the next sector loads the output register drops that sector, and IRQ_STATUS[1] follows a count of abnormal pass ends carried in the status snapshot, so a quick start no longer loses it. The core outline stays the one frozen at RTL freeze. The standard-cell area, 9,581.6 um2, misses the 9,400 um2 set for release 1.1 and stands in signoff/pending. doc/releases.rst lists every release by its commit, the run that signed it off, what changed and what stays open; releases 1.0.1 (commit 879a800) and 1.1 (commit b7e1917) stay buildable from their own commits.
 
 The main line is ahead of release 1.2 and is **not signed off**. Its ring node takes the command handshake and the snapshot take from one clocked register of the core reset, so that a core reset falling close to a ring edge can no longer leave the request to the core raised or part of a snapshot in the mirror, and tests/reset_split/run.sh forces those splits in simulation. Its ECO repairs setup in later rounds only where it misses (commit ed59137). Run 2026-12-23_reset_split_layout laid out an earlier form of the mend at ed59137: every own check passed, and the sign-off command ended SIGNOFF FAIL on its crossings check alone, because that form sampled the first stage of a reset synchronizer. The present form has not been laid out, so the figures below are still release 1.2's.
 
