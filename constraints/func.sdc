@@ -111,6 +111,7 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_core
 # request rises until the acknowledge returns.
 set ring_to_core [get_pins {u_ring_node.u_command_request_sync.first_stage*/D
                             u_ring_node.u_snapshot_ack_sync.first_stage*/D
+                            u_ring_node.u_core_reset_clocked_sync.first_stage*/D
                             u_ring_node.command_code[*]*/D
                             u_ring_node.command_count[*]*/D}]
 set core_to_ring [get_pins {u_ring_node.u_command_ack_sync.first_stage*/D

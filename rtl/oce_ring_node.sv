@@ -135,7 +135,11 @@ module oce_ring_node #(
   // so can reach several flops on different edges. The handshake and the
   // snapshot take load several flops at once, so they decide from this
   // one register instead, which falls an edge later and rises an edge
-  // after core_reset_ring_n.
+  // after core_reset_ring_n. On the edge between, the core may already
+  // have been reset and released. So the command request alone takes
+  // core_reset_ring_n and never rises on that edge, the snapshot taken
+  // on it arms no comparison, and the core end loads no snapshot after
+  // its reset until it has seen this register low.
   logic core_reset_clocked_n;
 
   (* keep *)
@@ -320,7 +324,7 @@ module oce_ring_node #(
             command_outcome <= RESULT_NOT_READY;
             command_ended   <= 1'b1;
           end else if (command_pending) begin
-            command_request <= 1'b1;
+            command_request <= core_reset_ring_n;
             command_phase   <= PHASE_REQUEST;
           end
         end
@@ -381,7 +385,7 @@ module oce_ring_node #(
       if (snapshot_take) begin
         snapshot_ack  <= 1'b1;
         mirror_valid  <= 1'b1;
-        compare_armed <= mirror_valid;
+        compare_armed <= mirror_valid && core_reset_ring_n;
       end else if (!snapshot_request_ring) begin
         snapshot_ack <= 1'b0;
       end
@@ -479,6 +483,31 @@ module oce_ring_node #(
     end
   end
 
+  // Snapshot hold. A request raised before a core reset can still be
+  // taken on the first ring edge after rst_n falls, when the core may be
+  // out of reset again, so the data must not change before that edge. The
+  // hold is set in the first cycle of a core reset and cleared once the
+  // clocked copy is seen low in a sample taken after the reset began,
+  // from which edge on the ring end takes nothing until the release.
+  logic core_reset_clocked_core;
+  logic core_tree_delayed_n;
+  logic snapshot_hold;
+
+  oce_sync u_core_reset_clocked_sync (
+    .clk      (clk),
+    .data_in  (core_reset_clocked_n),
+    .data_out (core_reset_clocked_core)
+  );
+
+  always_ff @(posedge clk) begin
+    core_tree_delayed_n <= core_tree_n;
+    if (!core_tree_n && core_tree_delayed_n) begin
+      snapshot_hold <= 1'b1;
+    end else if (!core_reset_clocked_core) begin
+      snapshot_hold <= 1'b0;
+    end
+  end
+
   // Status snapshot, sent continuously. The load enable is registered in
   // kept copies of at most 13 bits each to bound the loads on the handshake
   // flops, so the request rises one edge after the data is loaded.
@@ -488,7 +517,7 @@ module oce_ring_node #(
   logic [SNAPSHOT_COPIES-1:0] snapshot_load;
   logic                       snapshot_idle;
 
-  assign snapshot_idle = !snapshot_request && !snapshot_ack_core && !snapshot_load[0];
+  assign snapshot_idle = !snapshot_request && !snapshot_ack_core && !snapshot_load[0] && !snapshot_hold;
 
   for (genvar g = 0; g < SNAPSHOT_COPIES; g++) begin : g_snapshot_load_copy
     (* keep *) always_ff @(posedge clk) begin

@@ -87,8 +87,9 @@ reason = "each reset is asserted asynchronously and released through oce_reset_s
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_node.command_request", "u_ring_node.snapshot_ack",
-          "u_ring_node.command_ack", "u_ring_node.snapshot_request"]
-reason = "request and acknowledge of the command and status snapshot handshakes, each through oce_sync"
+          "u_ring_node.command_ack", "u_ring_node.snapshot_request",
+          "u_ring_node.core_reset_clocked_n"]
+reason = "request and acknowledge of the command and status snapshot handshakes, and the ring end's clocked copy of the core reset that releases the snapshot hold, each through oce_sync"
 
 [[crossing]]
 scheme = "qualified"
