@@ -62,7 +62,8 @@
       "+test=abort",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=indices"
+      "+test=indices",
+      "+test=reset_timing"
     ]
   },
   "spec": "doc/specification.rst",

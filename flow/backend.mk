@@ -99,7 +99,7 @@ scan-shift-fault: $(SCAN_NETLIST)
 reset-split-fault:
 	@mkdir -p $(FAULT)
 	! bash tests/reset_split/run.sh --fault 2>&1 | tee $(FAULT)/reset_split.log
-	grep -q '^fault copy: failing cases: idle_split request_split snapshot_split$$' $(FAULT)/reset_split.log
+	grep -q '^fault copy: failing cases: idle_split request_split snapshot_split snapshot_hold$$' $(FAULT)/reset_split.log
 
 # ======================================================================
 # Sign-off

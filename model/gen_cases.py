@@ -110,6 +110,8 @@ FAULT_EXTRA_FIRST = 5
 RESET_NOW = 0
 RESET_AFTER_COMMAND = 1
 RESET_BEFORE_TRANSFER = 2
+RESET_PULSE_AFTER_COMMAND = 3
+RESET_PULSE = 4
 
 # Stream modes
 MODE_FULL = 0
@@ -296,6 +298,7 @@ class Case:
         self.pending = []
         self.images_by_index = {}
         self.stored_failed = {}
+        self.ring_period_ps = 10000
         self.ring_phase_ps = self.rng.randrange(700, 9300, 10)
 
     # ------------------------------------------------------------------
@@ -599,8 +602,8 @@ class Case:
     def finish(self, folder):
         self.emit(OP_END, 0, 'end')
         os.makedirs(folder, exist_ok=True)
-        watchdog = 3 * self.cycles + 100000
-        words = [((OP_HEADER << 56) | (10000 << 24) | self.ring_phase_ps, 'ring period and phase in ps'),
+        watchdog = 3 * self.cycles * self.ring_period_ps // 10000 + 100000
+        words = [((OP_HEADER << 56) | (self.ring_period_ps << 24) | self.ring_phase_ps, 'ring period and phase in ps'),
                  ((OP_WATCHDOG << 56) | watchdog, 'watchdog in core cycles')] + self.lines
         assert len(words) <= MAX_PROGRAM
         with open(os.path.join(folder, 'scenario.hex'), 'w') as handle:
@@ -1408,6 +1411,67 @@ def run_core_reset(case):
         case.read(PASS_COUNT, 0)
         case.read(IRQ_STATUS, 0, 0x3)
 
+    start_after_reset(case, group, (150, 2500, 5000, 7500, 9500))
+
+
+def pulse_after_command(delay_ps, cycles):
+    return (delay_ps << 16) | (cycles << 8) | RESET_PULSE_AFTER_COMMAND
+
+
+def start_after_reset(case, group, delays_ps):
+    """An Ingest pending when a four-cycle rst_n pulse falls in the ring cycle after its write.
+
+    The pulse ends before the next ring edge, so a core released in the
+    meantime must not see the command. The two sectors are put on the input
+    after the write, with TVALID high, and stay there."""
+    case.set_count(2)
+    for delay_ps in delays_ps:
+        case.step('four-cycle core reset %d ps after the ring edge of an Ingest write' % delay_ps)
+        case.emit(OP_CORE_RESET, pulse_after_command(delay_ps, 4),
+                  'core reset %d ps after the next start, released after four cycles' % delay_ps)
+        case.command(model.PASS_INGEST, RESULT_NO_WAIT)
+        case.model.reset_core()
+        for position in range(2):
+            case.send(group.members[group.order[position]], feed=False)
+        case.command_result('not ready')
+        case.emit(OP_QUIET, 600, 'no pass starts')
+        case.beats(0)
+        case.poll(STATUS, case.model.status()['STATUS'])
+        case.read(PASS_COUNT, 0)
+        case.read(IRQ_STATUS, 0, 0x3)
+        case.write(IRQ_STATUS, 0x7)
+        case.emit(OP_FLUSH, 0, 'drop the waiting sectors')
+
+
+def run_reset_timing(case):
+    """Short core resets with ring_clk at 25.6 MHz."""
+    lib = case.library
+    case.ring_period_ps = 39000
+    case.ring_phase_ps = case.rng.randrange(700, 38300, 10)
+    start_run(case)
+    group = failed_group(case, shifted(lib.small, 37))
+    case.use_group(group)
+    start_after_reset(case, group, (150, 3000, 9000, 17000, 25000, 31000, 36000))
+
+    # The status snapshot handshake runs on; each pulse lands at another
+    # point of it and of the ring cycle
+    member = group.members[group.order[0]]
+    for number in range(48):
+        delay_ps = 5000 + (number * 37300) % 235000 + case.rng.randrange(0, 3000, 10)
+        cycles = 4 + number % 3
+        case.step('%d-cycle core reset %d ps into a clock cycle after a pass end' % (cycles, delay_ps))
+        case.input_pass(model.PASS_INGEST, [member])
+        assert case.model.status()['PASS_COUNT'] == 1
+        case.write(IRQ_STATUS, 0x7)
+        case.read(IRQ_STATUS, 0)
+        case.emit(OP_CORE_RESET, (delay_ps << 16) | (cycles << 8) | RESET_PULSE,
+                  'core reset, released after %d cycles' % cycles)
+        case.model.reset_core()
+        case.delay(600)
+        case.poll(STATUS, case.model.status()['STATUS'])
+        case.read(PASS_COUNT, 0)
+        case.read(IRQ_STATUS, 0, 0x3)
+
 
 def run_ring_reset(case):
     lib = case.library
@@ -1678,7 +1742,7 @@ def pack(values):
 # ======================================================================
 
 RUNS = ['decode', 'update', 'encode', 'backpressure', 'refusals', 'framing', 'abort',
-        'core_reset', 'ring_reset', 'workload', 'indices']
+        'core_reset', 'ring_reset', 'workload', 'indices', 'reset_timing']
 
 
 def main():
@@ -1696,7 +1760,7 @@ def main():
         'decode': run_decode, 'update': run_update, 'encode': run_encode,
         'backpressure': run_backpressure, 'refusals': run_refusals, 'framing': run_framing,
         'abort': run_abort, 'core_reset': run_core_reset, 'ring_reset': run_ring_reset,
-        'workload': run_workload,
+        'workload': run_workload, 'reset_timing': run_reset_timing,
     }
     summary = []
     for number, name in enumerate(RUNS):

@@ -74,6 +74,10 @@ module tunny_oce_tb;
   localparam int RESET_NOW             = 0;
   localparam int RESET_AFTER_COMMAND   = 1;
   localparam int RESET_BEFORE_TRANSFER = 2;
+  // The same as RESET_AFTER_COMMAND and RESET_NOW, each released by the
+  // bench after the given number of core cycles
+  localparam int RESET_PULSE_AFTER_COMMAND = 3;
+  localparam int RESET_PULSE               = 4;
 
   localparam int MODE_FULL    = 0;
   localparam int MODE_PATTERN = 1;
@@ -642,6 +646,7 @@ module tunny_oce_tb;
   real         ring_window_end   = 0.0;
   logic        reset_armed    = 1'b0;
   real         reset_delay_ns = 0.0;
+  int          reset_pulse_cycles = 0;
   logic [15:0] ring_words [$];
   real         ring_times [$];
   logic        irq_previous  = 1'b0;
@@ -668,6 +673,7 @@ module tunny_oce_tb;
   task automatic ring_send(input logic [15:0] header, input logic [15:0] data, input int gap,
                            output real header_time, output real data_time);
     real delay;
+    int  pulse;
     ring_in_valid = 1'b1;
     ring_in_data = header;
     header_time = $realtime + ring_period_ns / 2.0;
@@ -687,10 +693,15 @@ module tunny_oce_tb;
     if (reset_armed && header[15] && header[7:0] == ADDRESS_COMMAND) begin
       reset_armed = 1'b0;
       delay = data_time + reset_delay_ns - $realtime;
+      pulse = reset_pulse_cycles;
+      reset_pulse_cycles = 0;
       fork
         begin
           #(delay);
           assert_core_reset();
+          if (pulse > 0) begin
+            release_after(pulse);
+          end
         end
       join_none
     end
@@ -1282,12 +1293,20 @@ module tunny_oce_tb;
     end
   endtask
 
-  task automatic core_reset(input int kind, input real delay_ns);
+  // rst_n rises the given number of core cycles after it fell
+  task automatic release_after(input int cycles);
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset(input int kind, input real delay_ns, input int pulse_cycles);
     case (kind)
-      RESET_AFTER_COMMAND: begin
+      RESET_AFTER_COMMAND, RESET_PULSE_AFTER_COMMAND: begin
         // Armed here, fired by the next COMMAND write
         reset_armed = 1'b1;
         reset_delay_ns = delay_ns;
+        reset_pulse_cycles = (kind == RESET_PULSE_AFTER_COMMAND) ? pulse_cycles : 0;
         return;
       end
       RESET_BEFORE_TRANSFER: begin
@@ -1307,6 +1326,9 @@ module tunny_oce_tb;
       end
     endcase
     assert_core_reset();
+    if (kind == RESET_PULSE) begin
+      release_after(pulse_cycles);
+    end
   endtask
 
   task automatic core_release(input int hold);
@@ -1643,7 +1665,7 @@ module tunny_oce_tb;
           end
         end
         OP_DELAY: wait_cycles(longint'(word[31:0]));
-        OP_CORE_RESET: core_reset(int'(word[3:0]), real'(word[47:16]) / 1000.0);
+        OP_CORE_RESET: core_reset(int'(word[3:0]), real'(word[47:16]) / 1000.0, int'(word[15:8]));
         OP_CORE_RELEASE: core_release(int'(word[31:0]));
         OP_RING_RESET: begin
           if (word[32]) begin

@@ -11,8 +11,16 @@ module reset_split_tb;
   // ====================================================================
 
   localparam real CLK_PERIOD  = 1.0;
-  localparam real RING_PERIOD = 10.0;
   localparam real RING_PHASE  = 3.3;
+
+  // The ring period is 10 ns unless +ring_period_ns gives another
+  real ring_period = 10.0;
+
+  initial begin
+    if ($value$plusargs("ring_period_ns=%f", ring_period)) begin
+      $display("ring_clk period %0.2f ns", ring_period);
+    end
+  end
 
   // Ring edges fall at x.3 ns and clk edges at x.0 and x.5, so a fall of
   // rst_n 0.1 ns before a ring edge and a deposit 0.01 ns after it meet
@@ -28,7 +36,7 @@ module reset_split_tb;
   localparam int  RESULT_LIMIT  = 16;
   localparam int  SEARCH_EDGES  = 40;
   localparam int  READY_TRIES   = 12;
-  localparam real WATCHDOG_NS   = 20000.0;
+  localparam real WATCHDOG_NS   = 60000.0;
 
   // ====================================================================
   // Ring
@@ -111,7 +119,7 @@ module reset_split_tb;
 
   initial begin
     #(RING_PHASE);
-    forever #(RING_PERIOD / 2) ring_clk = !ring_clk;
+    forever #(ring_period / 2) ring_clk = !ring_clk;
   end
 
   // Rising ring edges, and those in a row at which rst_n is high
@@ -277,7 +285,7 @@ module reset_split_tb;
 
   // From a falling ring edge to FALL_AHEAD_NS before the next rising one
   task automatic before_edge();
-    #(RING_PERIOD / 2 - FALL_AHEAD_NS);
+    #(ring_period / 2 - FALL_AHEAD_NS);
   endtask
 
   // ====================================================================
@@ -535,6 +543,69 @@ module reset_split_tb;
   endtask
 
   // ====================================================================
+  // Snapshot hold
+  // ====================================================================
+
+  // A request that the core raised before its reset can still be taken
+  // on the first ring edge after rst_n falls. With ring_clk well below
+  // 100 MHz, a short core reset ends well before that edge, and the core
+  // must not load its snapshot data again before the edge. So every take
+  // must find the data loaded at least one ring cycle earlier, as the
+  // request's path through the synchronizer gives in the handshake
+  // without a reset.
+  localparam int HOLD_RESETS = 40;
+
+  real last_load    = -1000.0;
+  int  takes        = 0;
+  int  takes_after  = 0;
+  int  early_takes  = 0;
+
+  always @(posedge clk) begin
+    if (|dut.u_ring_node.snapshot_load === 1'b1) begin
+      last_load = $realtime;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (dut.u_ring_node.snapshot_take === 1'b1 && dut.u_ring_node.ring_control_tree_n === 1'b1) begin
+      takes++;
+      if (dut.u_ring_node.core_reset_ring_n === 1'b0) begin
+        takes_after++;
+      end
+      if ($realtime - last_load < ring_period) begin
+        if (early_takes < 3) begin
+          $display("snapshot taken at %0.3f ns, %0.3f ns after the core loaded its data", $realtime,
+                   $realtime - last_load);
+        end
+        early_takes++;
+      end
+    end
+  end
+
+  task automatic snapshot_hold();
+    real offset;
+    int  cycles;
+    for (int number = 0; number < HOLD_RESETS; number++) begin
+      // Falls spread over the handshake, which repeats every six ring cycles
+      offset = 1.0 + ((number * 37.3) - 235.0 * $floor(number * 37.3 / 235.0));
+      cycles = 4 + number % 3;
+      @(negedge ring_clk);
+      #(offset);
+      rst_n = 1'b0;
+      repeat (cycles) @(posedge clk);
+      #(0.3 * CLK_PERIOD);
+      rst_n = 1'b1;
+      repeat (12) @(posedge ring_clk);
+    end
+    $display("snapshot hold: %0d resets, %0d takes, %0d on the first ring edge after a fall",
+             HOLD_RESETS, takes, takes_after);
+    verdict(takes_after > 0, "a snapshot taken on the first ring edge after a fall",
+            "no take on such an edge, so the hold was not exercised");
+    verdict(early_takes == 0, "snapshot data loaded a ring cycle or more before every take",
+            $sformatf("%0d takes found newer data", early_takes));
+  endtask
+
+  // ====================================================================
   // Sequence
   // ====================================================================
 
@@ -554,6 +625,8 @@ module reset_split_tb;
       command_split(1'b1, 1'b1);
     end else if (test == "snapshot_split") begin
       snapshot_split();
+    end else if (test == "snapshot_hold") begin
+      snapshot_hold();
     end else begin
       $display("FAIL %s: no such test", test);
       $finish;

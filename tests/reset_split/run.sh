@@ -20,7 +20,7 @@ case "${1:-}" in
 esac
 
 design=${DESIGN_JSON:-design.json}
-tests="idle_split request_split clocked_idle clocked_request snapshot_split"
+tests="idle_split request_split clocked_idle clocked_request snapshot_split snapshot_hold"
 seconds=60
 passed=0
 failed=0
@@ -117,7 +117,12 @@ if ! iverilog -g2012 -o "$build/reset_split.vvp" -s reset_split_tb \
 fi
 
 for test in $tests; do
-  timeout "$seconds" vvp -n "$build/reset_split.vvp" +test=$test > "$build/$test.log" 2>&1 &
+  # The snapshot hold runs with ring_clk at 25.6 MHz
+  extra=""
+  if [ "$test" = snapshot_hold ]; then
+    extra="+ring_period_ns=39"
+  fi
+  timeout "$seconds" vvp -n "$build/reset_split.vvp" +test=$test $extra > "$build/$test.log" 2>&1 &
   echo $! > "$build/$test.pid"
 done
 for test in $tests; do
