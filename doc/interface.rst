@@ -160,7 +160,7 @@ Every word the node takes leaves on ring_out_valid and ring_out_data, which are 
 
 A write takes effect on the edge that takes its data word. A read returns the register's value as it stands before that edge. Writes to read-only registers and to unused addresses are served and ignored, and reads of unused addresses return 0.
 
-The node answers reads of core registers as not ready from the moment rst_n falls until the first status snapshot after both the core and the node have been released. The node's copy of the core reset clears asynchronously, so this starts without delay. After the later of the two releases the first snapshot arrives within 16 ring_clk cycles, counted from the later rising edge of rst_n and ring_rst_n. A read is judged at its header. A packet whose header leaves not ready carries 0, and one whose header leaves ready carries the last snapshot taken before its data word, even if rst_n has fallen in between. The command handshake and the snapshot take use a clocked copy of the core reset, a register of the asynchronous copy. It falls on the first ring_clk edge after rst_n falls, or on the second when rst_n falls within the setup window of the first, and it rises on the third ring_clk edge at which rst_n is high, one edge after the asynchronous copy. A COMMAND write is refused as not ready when the clocked copy is low after the edge that takes it. A COMMAND write taken on the first or second ring_clk edge at which rst_n is high therefore ends with result 5, and one taken on the third runs.
+The node answers reads of core registers as not ready from the moment rst_n falls until the first status snapshot after both the core and the node have been released. The node's copy of the core reset clears asynchronously, so this starts without delay. After the later of the two releases the first snapshot arrives within 16 ring_clk cycles, counted from the later rising edge of rst_n and ring_rst_n. A read is judged at its header. A packet whose header leaves not ready carries 0, and one whose header leaves ready carries the last snapshot taken before its data word, even if rst_n has fallen in between. The command handshake and the snapshot take use a clocked copy of the core reset, a register of the asynchronous copy. It falls on the first ring_clk edge after rst_n falls, or on the second when rst_n falls within the setup window of the first, and it rises on the third ring_clk edge at which rst_n is high, one edge after the asynchronous copy. A COMMAND write is refused as not ready when the clocked copy is low after the edge that takes it. A COMMAND write taken on the first or second ring_clk edge at which rst_n is high therefore ends with result 5, and one taken on the third runs. On an edge after rst_n has fallen the node raises no request to the core, even while the clocked copy is still high. After a core reset the core sends no new snapshot until it has seen the clocked copy low, so a snapshot taken on the edge before the clocked copy falls is one that the core loaded before the reset, and it goes into the mirror whole.
 
 3.3 Ring reset
 --------------
@@ -295,7 +295,7 @@ A COMMAND write while a command is pending is dropped. COMMAND takes the written
 6 Interrupt
 ===========
 
-IRQ_STATUS collects the events of Table 9. The node sees a pass end when the PASS_COUNT of a snapshot differs from that of the one before. The core also counts the passes that end with a framing error or by an abort and sends that count with every snapshot, and the node sets bit [1] as well when the count differs from that of the snapshot before. Bit [1] therefore stands even when the next pass has started, and cleared STATUS[14:11], before the snapshot. STATUS tells a framing error from an abort only until the next pass starts. The first snapshot after a reset of either domain only initializes this comparison. A pass end reaches IRQ_STATUS within 16 ring_clk cycles of the core edge at which the pass ends. Bit [2] is set no later than one cycle after a result of 2 to 6 is stored.
+IRQ_STATUS collects the events of Table 9. The node sees a pass end when the PASS_COUNT of a snapshot differs from that of the one before. The core also counts the passes that end with a framing error or by an abort and sends that count with every snapshot, and the node sets bit [1] as well when the count differs from that of the snapshot before. Bit [1] therefore stands even when the next pass has started, and cleared STATUS[14:11], before the snapshot. STATUS tells a framing error from an abort only until the next pass starts. The first snapshot after a reset of either domain only initializes this comparison, and so does a snapshot taken on a ring_clk edge at which rst_n has already fallen. A pass end reaches IRQ_STATUS within 16 ring_clk cycles of the core edge at which the pass ends. Bit [2] is set no later than one cycle after a result of 2 to 6 is stored.
 
 Writing 1 to a bit of IRQ_STATUS clears it, and writing 0 leaves it. An event that sets a bit on the same edge as a write that clears it wins, and the bit stays 1.
 

@@ -298,12 +298,12 @@ Table 10 lists the clocks. Setup uncertainty is 30 ps and hold uncertainty 8 ps 
    ring_clk  ring_clk  10 ns        10 ns         the ring node and irq
    ========  ========  ===========  ============  ===================================================
 
-The two clocks are asynchronous in func mode. Commands go from the ring node to the core, and status snapshots from the core to the ring node, through four-phase request and acknowledge handshakes. The request and the acknowledge pass through oce_sync synchronizers, and the data is held stable while the request is up, so only those two bits are synchronized. Every crossing is bounded by set_max_delay -ignore_clock_latency of one core period, with set_false_path -hold. These bounds are the only timing exceptions, and no multicycle path is used.
+The two clocks are asynchronous in func mode. Commands go from the ring node to the core, and status snapshots from the core to the ring node, through four-phase request and acknowledge handshakes. The request and the acknowledge pass through oce_sync synchronizers, as does the ring node's clocked copy of the core reset on its way to the core end (section 7.2), and the data is held stable while the request is up, so only those single bits are synchronized. Every crossing is bounded by set_max_delay -ignore_clock_latency of one core period, with set_false_path -hold. These bounds are the only timing exceptions, and no multicycle path is used.
 
 7.2 Resets
 ----------
 
-The core reset rst_n and the ring reset ring_rst_n are active low. Each is asserted asynchronously and released through oce_reset_sync in its own domain, which holds two DFFASRHQNx1 flops that clear at once and release on the clock. Each reset is also synchronized into the other domain in the same way. The ring node registers its copy of rst_n once more, and this clocked copy falls on the ring_clk edge after rst_n falls and rises one edge after the asynchronous copy. The ring node's command handshake and snapshot take decide from that one register, because the asynchronous copy could reach their several flops on different edges, and only the read decision, sampled by one flop, uses the asynchronous copy. Logic uses the synchronized reset as a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Only control state is reset, and datapath registers and SRAM contents are not. Every clock-gate enable is ORed with its domain's reset, so gated flops see reset edges. Each reset must be held low for at least four cycles of its own clock.
+The core reset rst_n and the ring reset ring_rst_n are active low. Each is asserted asynchronously and released through oce_reset_sync in its own domain, which holds two DFFASRHQNx1 flops that clear at once and release on the clock. Each reset is also synchronized into the other domain in the same way. The ring node registers its copy of rst_n once more, and this clocked copy falls on the ring_clk edge after rst_n falls and rises one edge after the asynchronous copy. The ring node's command handshake and snapshot take decide from that one register, because the asynchronous copy could reach their several flops on different edges. The asynchronous copy goes only into single flops: the read decision, the command request, which therefore never rises on an edge after rst_n has fallen, and the flag that arms the pass-end comparison, so that a snapshot taken on the edge before the clocked copy falls only initializes it. The core end of the node holds its snapshot data from the first cycle of a core reset until an oce_sync of the clocked copy shows it low, so that a snapshot taken on that edge is one loaded before the reset and is whole. A core reset as short as four cycles can end long before the ring edge that follows its fall, and none of this depends on its width. Logic uses the synchronized reset as a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Only control state is reset, and datapath registers and SRAM contents are not. Every clock-gate enable is ORed with its domain's reset, so gated flops see reset edges. Each reset must be held low for at least four cycles of its own clock.
 
 Table 11 gives the release. Edge 1 is the first rising edge of the domain's clock at which its reset input is high.
 
@@ -488,26 +488,27 @@ Tunny-OCE is one flat level with no hardened block inside, so flat timing across
 11.1 Testbench
 --------------
 
-The self-checking testbench tb/tunny_oce_tb.sv checks every output beat, every ring word and every register read against the reference model, with the assertions of the RTL active. Table 15 lists its eleven runs, which are named by their plusargs (test=NAME). All of them passed at LANES 2 under ``signoff run`` in run 2026-12-23_release_1_2, on the RTL and on the synthesized and final netlists.
+The self-checking testbench tb/tunny_oce_tb.sv checks every output beat, every ring word and every register read against the reference model, with the assertions of the RTL active. Table 15 lists its twelve runs, which are named by their plusargs (test=NAME). All of them passed at LANES 2 under ``signoff run`` in run 2026-12-23_release_1_2, on the RTL and on the synthesized and final netlists.
 
 .. table:: Table 15  Testbench runs
    :align: left
 
-   ============  ===============================================================================================================================================================================================================================  ======
-   Run           Covers                                                                                                                                                                                                                           Result
-   ============  ===============================================================================================================================================================================================================================  ======
-   workload      Ingest of 16 sectors at full rate, Decode, Output, Update, a second Decode and Output, with the stream rates measured at the ports                                                                                               passed
-   decode        zero to four erasures in one column, more than four flags, unflagged errors, unstored failed sectors, refused indices                                                                                                            passed
-   update        two iterations with unflagged changes in solved columns, Update sectors that match no slot, recovery through Update                                                                                                              passed
-   encode        Encode of 16 data sectors with refused data indices, then Decode and Output of the parity                                                                                                                                        passed
-   backpressure  random TVALID and TREADY gaps on both streams, and the pattern 1, 0, 1, 1                                                                                                                                                        passed
-   refusals      every refusal, starts while each pass runs and in a Decode drain, dropped commands                                                                                                                                               passed
-   framing       each framing error in Ingest, Update and Encode, the refusals after it and the realignment, IRQ_STATUS after a framing error or an abort with the next Ingest accepted 14 to 43 cycles later                                     passed
-   abort         abort while idle and in mid-pass of every pass, and the passes after it, Output aborts timed against the accepting edge at the sector boundary, IRQ_STATUS after an aborted Output and a quick start                             passed
-   core_reset    core reset alone at many points after a start and in mid-Output, reads and commands in reset, a sector at the first edge after the release, a core-register read whose header is taken on the first ring edge after rst_n falls  passed
-   ring_reset    ring reset alone during Decode and Ingest, with an event pending, between the two words of a command or a read, words at edges 1 to 4                                                                                            passed
-   indices       every index 0 to 254 as a good and as a failed sector                                                                                                                                                                            passed
-   ============  ===============================================================================================================================================================================================================================  ======
+   ============  ===========================================================================================================================================================================================================================================================================================================  ======
+   Run           Covers                                                                                                                                                                                                                                                                                                       Result
+   ============  ===========================================================================================================================================================================================================================================================================================================  ======
+   workload      Ingest of 16 sectors at full rate, Decode, Output, Update, a second Decode and Output, with the stream rates measured at the ports                                                                                                                                                                           passed
+   decode        zero to four erasures in one column, more than four flags, unflagged errors, unstored failed sectors, refused indices                                                                                                                                                                                        passed
+   update        two iterations with unflagged changes in solved columns, Update sectors that match no slot, recovery through Update                                                                                                                                                                                          passed
+   encode        Encode of 16 data sectors with refused data indices, then Decode and Output of the parity                                                                                                                                                                                                                    passed
+   backpressure  random TVALID and TREADY gaps on both streams, and the pattern 1, 0, 1, 1                                                                                                                                                                                                                                    passed
+   refusals      every refusal, starts while each pass runs and in a Decode drain, dropped commands                                                                                                                                                                                                                           passed
+   framing       each framing error in Ingest, Update and Encode, the refusals after it and the realignment, IRQ_STATUS after a framing error or an abort with the next Ingest accepted 14 to 43 cycles later                                                                                                                 passed
+   abort         abort while idle and in mid-pass of every pass, and the passes after it, Output aborts timed against the accepting edge at the sector boundary, IRQ_STATUS after an aborted Output and a quick start                                                                                                         passed
+   core_reset    core reset alone at many points after a start and in mid-Output, reads and commands in reset, a sector at the first edge after the release, a core-register read whose header is taken on the first ring edge after rst_n falls, an Ingest write followed within the ring cycle by a four-cycle rst_n pulse  passed
+   reset_timing  ring_clk at 25.6 MHz: four-cycle rst_n pulses 0.15 to 36 ns after the ring edge of an Ingest write with two sectors waiting, and 48 core resets of 4 to 6 cycles across the status snapshot handshake after a pass end                                                                                       passed
+   ring_reset    ring reset alone during Decode and Ingest, with an event pending, between the two words of a command or a read, words at edges 1 to 4                                                                                                                                                                        passed
+   indices       every index 0 to 254 as a good and as a failed sector                                                                                                                                                                                                                                                        passed
+   ============  ===========================================================================================================================================================================================================================================================================================================  ======
 
 The runs print the figures of Table 16. The latency figures come from test=decode and the stream figures from test=workload, and every run that decodes checks decode_pass_cycles.
 
@@ -524,7 +525,7 @@ The runs print the figures of Table 16. The latency figures come from test=decod
    stream_out_cycles_per_sector            512      at most 512
    ======================================  =======  =====================================
 
-The coverage check of the sign-off command reached 100% of the RTL's lines and 99.51% of its branches over the eleven runs, against a bar of 90%. The branches left are at rtl/oce_column_issue.sv:401 (cond_then), rtl/oce_column_issue.sv:404 (cond_then). Its mutant check caught 27 of 30 mutants drawn over all modules and 19 of 20 drawn in control logic, against bars of 85% and 70%.
+The coverage check of the sign-off command reached 100% of the RTL's lines and 99.51% of its branches over the twelve runs, against a bar of 90%. The branches left are at rtl/oce_column_issue.sv:401 (cond_then), rtl/oce_column_issue.sv:404 (cond_then). Its mutant check caught 27 of 30 mutants drawn over all modules and 19 of 20 drawn in control logic, against bars of 85% and 70%.
 
 11.2 Surviving mutants
 ----------------------
@@ -553,22 +554,22 @@ Table 18 gives the project's own checks. The results on the final design are fro
 .. table:: Table 18  Project scripts
    :align: left
 
-   ===========================  =================================================================================  ==========================================================================  ======================================================
-   Script                       Check                                                                              Result on the final design                                                  On a damaged input
-   ===========================  =================================================================================  ==========================================================================  ======================================================
-   tests/reset_xcheck/run.sh    four-state reset simulation in Icarus, no control output unknown after each reset  6 passed on the RTL and on the final netlist                                3 of 6 failed with the s_axis_tready reset removed
-   tests/design_rules/run.sh    the unit rules of Table 17, bound into the RTL over the eleven testbench runs      11 passed on the RTL                                                        11 of 11 failed on each of the four mutants
-   tests/reset_split/run.sh     core reset falls split across ring node flops, five cases in Icarus                19 passed on the RTL                                                        3 of 5 cases failed on the --fault copy
-   tests/run_lanes.sh           lane bench for 0 to 4 erasures, and Decode at LANES 1, 2 and 4                     4 passed, lane latency 9 edges, Decode issue 4,096, 2,048 and 1,024 cycles
-   scripts/check_floorplan.tcl  floorplan and scan targets on the placed design                                    9 passed, utilization 52.9%, aspect 1.18                                    failed with u_sb0 turned R0
-   scripts/check_fanout.tcl     loads of every register through buffers and inverters                              passed, 29 loads at most                                                    failed on runs 2026-12-20_placed and _frozen_route
-   scripts/check_clock.tcl      insertion delay, skew and port registers at SS and FF                              insertion 341.1 ps, skew 70.3 ps, port registers +24.1 ps, all passed       failed with four delay cells ahead of one clock pin
-   scripts/check_vt.tcl         SLVT share                                                                         0% passed                                                                   failed with a third of the cells turned SLVT
-   scripts/check_scan.tcl       chains, balance, lockups, synchronizer ends, scan enable                           5 passed, 8 chains of 1,416 flops                                           failed with the first lockup latch taken out
-   scripts/check_layers.tcl     signal and supply layers                                                           2 passed, signals to M7                                                     failed with a signal wire on M8
-   tests/scan_shift/run.sh      a pattern shifted through every chain of the netlist                               passed, 8 chains in 1,672 cycles                                            1 of 8 chains failed with one flop's SI tied to its QN
-   scripts/read_views.sh        the hand-off views read back, every port arc of the models against flat timing     PASS, 238 signal pins, 1,762 arcs, none over 2 ps optimistic                failed on the one SS arc made 10 ps short
-   ===========================  =================================================================================  ==========================================================================  ======================================================
+   ===========================  ===================================================================================================================  ==========================================================================  ======================================================
+   Script                       Check                                                                                                                Result on the final design                                                  On a damaged input
+   ===========================  ===================================================================================================================  ==========================================================================  ======================================================
+   tests/reset_xcheck/run.sh    four-state reset simulation in Icarus, no control output unknown after each reset                                    6 passed on the RTL and on the final netlist                                3 of 6 failed with the s_axis_tready reset removed
+   tests/design_rules/run.sh    the unit rules of Table 17, bound into the RTL over the eleven testbench runs                                        11 passed on the RTL                                                        11 of 11 failed on each of the four mutants
+   tests/reset_split/run.sh     core reset falls split across ring node flops, and short core resets against the snapshot take, six cases in Icarus  23 passed on the RTL                                                        4 of 6 cases failed on the --fault copy
+   tests/run_lanes.sh           lane bench for 0 to 4 erasures, and Decode at LANES 1, 2 and 4                                                       4 passed, lane latency 9 edges, Decode issue 4,096, 2,048 and 1,024 cycles
+   scripts/check_floorplan.tcl  floorplan and scan targets on the placed design                                                                      9 passed, utilization 52.9%, aspect 1.18                                    failed with u_sb0 turned R0
+   scripts/check_fanout.tcl     loads of every register through buffers and inverters                                                                passed, 29 loads at most                                                    failed on runs 2026-12-20_placed and _frozen_route
+   scripts/check_clock.tcl      insertion delay, skew and port registers at SS and FF                                                                insertion 341.1 ps, skew 70.3 ps, port registers +24.1 ps, all passed       failed with four delay cells ahead of one clock pin
+   scripts/check_vt.tcl         SLVT share                                                                                                           0% passed                                                                   failed with a third of the cells turned SLVT
+   scripts/check_scan.tcl       chains, balance, lockups, synchronizer ends, scan enable                                                             5 passed, 8 chains of 1,416 flops                                           failed with the first lockup latch taken out
+   scripts/check_layers.tcl     signal and supply layers                                                                                             2 passed, signals to M7                                                     failed with a signal wire on M8
+   tests/scan_shift/run.sh      a pattern shifted through every chain of the netlist                                                                 passed, 8 chains in 1,672 cycles                                            1 of 8 chains failed with one flop's SI tied to its QN
+   scripts/read_views.sh        the hand-off views read back, every port arc of the models against flat timing                                       PASS, 238 signal pins, 1,762 arcs, none over 2 ps optimistic                failed on the one SS arc made 10 ps short
+   ===========================  ===================================================================================================================  ==========================================================================  ======================================================
 
 The four-state simulation found m_axis_tlast unknown after reset, and m_axis_tlast is now reset.
 

@@ -71,7 +71,7 @@ The project needs these installed tools: `signoff` (the sign-off command; only S
 | `bash tests/run_lanes.sh` | lane-level bench and Decode at LANES 1, 2 and 4 |
 | `bash tests/reset_xcheck/run.sh [NETLIST]` | four-state reset simulation in Icarus |
 | `bash tests/design_rules/run.sh` | the testbench runs with the unit rule checkers bound into the RTL |
-| `bash tests/reset_split/run.sh [--fault]` | the ring node with a core reset fall split across its flops; `--fault` runs it on a copy whose handshake takes the asynchronous copy of the reset |
+| `bash tests/reset_split/run.sh [--fault]` | the ring node with a core reset fall split across its flops, and short core resets at a 25.6 MHz ring clock against the snapshot take; `--fault` runs it on a copy whose handshake takes the asynchronous copy of the reset |
 | `make repair` | synthesis through setup repair of the placed design (build/flow/7_repair.odb) |
 | `make finish` | scan stitching, clock tree, routing, ECO and the final database, netlist, SPEF and GDS (build/flow/final.*) |
 | `make views` | the LEF, the late and early Liberty models at SS and FF, and the constraints of each mode with their clock arrival (build/flow/views/) |
