@@ -530,7 +530,7 @@ The coverage check of the sign-off command reached 100% of the RTL's lines and 9
 11.2 Surviving mutants
 ----------------------
 
-Four mutants survive the sign-off draw, which takes them at LANES 2 over a flat netlist. None of them changes what is seen at the ports, so the testbench cannot catch them, and sign-off does not let it reach inside the design. Each breaks a rule of its unit, and Table 17 states these rules. tests/design_rules/run.sh binds a checker for each rule (tb/rules/oce_design_rules.sv) into the RTL units and runs the eleven testbench runs with them. Each checker failed all eleven runs on a copy of the RTL with its mutant applied by hand, and the unchanged testbench passed those copies.
+Four mutants survive the sign-off draw, which takes them at LANES 2 over a flat netlist. None of them changes what is seen at the ports, so the testbench cannot catch them, and sign-off does not let it reach inside the design. Each breaks a rule of its unit, and Table 17 states these rules. tests/design_rules/run.sh binds a checker for each rule (tb/rules/oce_design_rules.sv) into the RTL units and runs the twelve testbench runs with them. Each checker failed all twelve runs on a copy of the RTL with its mutant applied by hand on the one instance that sign-off names, and the unchanged testbench passed those copies. Where the group_load copy also reloads the flag and buffer words, the unchanged testbench fails eleven of its runs, so only the syndrome-word load is equivalent at the ports.
 
 .. table:: Table 17  Surviving mutants and the rules they break
    :align: left
@@ -541,7 +541,7 @@ Four mutants survive the sign-off draw, which takes them at LANES 2 over a flat 
    core-domain copy of the ring reset synchronizer, preset of its first stage stuck inactive  all modules    every oce_reset_sync output falls with its reset input and rises on the second rising edge of its own clock at which the input is high                          the ring node leaves reset three ring edges after the release, so a core copy released one core cycle early never reaches a port
    one capture-enable copy of a syndrome bank wrapper stuck at 1                              all modules    the read data register of every SRAM wrapper changes only on the edge after a read, and holds through write and idle cycles                                     every user takes the bank word on the cycle after its capture, at any LANES value
    clock-gate enable of the buffer manager stuck at 1                                         all modules    a clock gate passes exactly the edges for which its enable, its domain's reset or scan_en was high in the low phase before them, so an idle unit gets no edges  every register of the buffer manager has its own enable, so only power changes
-   one group_load copy in the column issue stuck at 1                                         control logic  column p of the write-back words loads only at E12 of its own group                                                                                             at LANES 2 group 1 is the last group of bank 0's word, which is written on the next edge, so the later reloads are never written
+   one group_load copy in the column issue stuck at 1 where it loads the syndrome word        control logic  column p of the write-back words loads only at E12 of its own group                                                                                             at LANES 2 group 1 is the last group of bank 0's word, which is written on the next edge, so the later reloads are never written
    =========================================================================================  =============  ==============================================================================================================================================================  ================================================================================================================================
 
 The last mutant is not equivalent at other lane counts. At LANES 1 the unchanged testbench catches the same change at the ports (a register read returns 0x0057 against 0x0058 expected in test=decode), but sign-off draws its mutants at LANES 2 only. With the rule checkers the mutant check still counts 27 of 30 and 19 of 20, because sign-off runs its own testbench build.
@@ -558,7 +558,7 @@ Table 18 gives the project's own checks. The results on the final design are fro
    Script                       Check                                                                                                                Result on the final design                                                  On a damaged input
    ===========================  ===================================================================================================================  ==========================================================================  ======================================================
    tests/reset_xcheck/run.sh    four-state reset simulation in Icarus, no control output unknown after each reset                                    6 passed on the RTL and on the final netlist                                3 of 6 failed with the s_axis_tready reset removed
-   tests/design_rules/run.sh    the unit rules of Table 17, bound into the RTL over the eleven testbench runs                                        11 passed on the RTL                                                        11 of 11 failed on each of the four mutants
+   tests/design_rules/run.sh    the unit rules of Table 17, bound into the RTL over the twelve testbench runs                                        12 passed on the RTL                                                        12 of 12 failed on each of the four mutants
    tests/reset_split/run.sh     core reset falls split across ring node flops, and short core resets against the snapshot take, six cases in Icarus  23 passed on the RTL                                                        4 of 6 cases failed on the --fault copy
    tests/run_lanes.sh           lane bench for 0 to 4 erasures, and Decode at LANES 1, 2 and 4                                                       4 passed, lane latency 9 edges, Decode issue 4,096, 2,048 and 1,024 cycles
    scripts/check_floorplan.tcl  floorplan and scan targets on the placed design                                                                      9 passed, utilization 52.9%, aspect 1.18                                    failed with u_sb0 turned R0
