@@ -110,6 +110,43 @@ proc driver_of {net} {
     return NULL
 }
 
+# A point is on the far side of an SRAM when both L-shaped routes to it
+# cross one, as the clock stage judges it
+proc sram_boxes {} {
+    global block sram_masters
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $sram_masters} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc crosses {x0 y0 x1 y1 boxes} {
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$y0 == $y1 && $y0 > $bottom && $y0 < $top &&
+            min($x0, $x1) < $right && max($x0, $x1) > $left} {
+            return 1
+        }
+        if {$x0 == $x1 && $x0 > $left && $x0 < $right &&
+            min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc far_side {from to boxes} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set across_first [expr {[crosses $x0 $y0 $x1 $y0 $boxes] || [crosses $x1 $y0 $x1 $y1 $boxes]}]
+    set up_first     [expr {[crosses $x0 $y0 $x0 $y1 $boxes] || [crosses $x0 $y1 $x1 $y1 $boxes]}]
+    return [expr {$across_first && $up_first}]
+}
+
 # Registers below a net, through clock buffers
 proc tree_sinks {net} {
     set sinks {}
@@ -198,6 +235,7 @@ if {$mode eq "func" && $::env(ECO_BALANCE)} {
 
     # Each edit is decided on the arrivals as extracted, before any other
     set pad_plan {}
+    set bypass_plan {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[regexp {^(channel_clock_\d+_feed|sram_clock_buffer_\d+)$} $name]} {
@@ -215,6 +253,17 @@ if {$mode eq "func" && $::env(ECO_BALANCE)} {
         utl::info FLW 140 [format "%s at %.1f ps against %.1f ps: %d buffers ahead" $name $arrival $aim $pads]
         if {$pads > 0} {
             lappend pad_plan [list $input $pads]
+        }
+
+        # The clock stage delays an early gate on placement estimates.
+        # Routed, the buffer manager's gate came 19.7 ps late behind its
+        # own delay buffer, and its port registers 33 ps after the mean.
+        set late [expr {int(round(($arrival - $aim) / $clock_pad_ps))}]
+        set driver [driver_of [$input getNet]]
+        while {$late > 0 && $driver ne "NULL" && [string first ${name}_delay_ [[$driver getInst] getName]] == 0} {
+            lappend bypass_plan [$driver getInst]
+            set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+            incr late -1
         }
     }
 
@@ -244,6 +293,32 @@ if {$mode eq "func" && $::env(ECO_BALANCE)} {
         }
     }
     utl::info FLW 142 "$clock_edits buffers to add to the clock tree"
+
+    # The clock stage copies a branch buffer to the far side of an SRAM
+    # from its loads there. Where it copied a leaf below such a copy, the
+    # leaf's copy sat back on the first side, and its input wire crossed
+    # the SRAM twice: 74 ps to the copy of the branch and 59 ps to the
+    # leaf, the latest registers of the design at 344 ps. Such a leaf is
+    # fed from the original branch buffer instead.
+    set boxes [sram_boxes]
+    set refeed_plan {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_far [$inst getName]]} continue
+        set input [$inst findITerm A]
+        set driver [driver_of [$input getNet]]
+        if {$driver eq "NULL" || ![string match clkbuf_*_far [[$driver getInst] getName]]} continue
+        set original [$block findInst [string range [[$driver getInst] getName] 0 end-4]]
+        if {$original eq "NULL" || [[$original findITerm Y] getNet] eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [[$original findITerm Y] getAvgXY] found original_x original_y
+        lassign [$input getAvgXY] found x y
+        if {[far_side [list $driver_x $driver_y] [list $x $y] $boxes] &&
+            ![far_side [list $original_x $original_y] [list $x $y] $boxes]} {
+            lappend refeed_plan [list $input [[$original findITerm Y] getNet]]
+        }
+    }
+    utl::info FLW 144 "[llength $bypass_plan] delay buffers to take out ahead of late gates, [llength $refeed_plan] far leaves to feed again"
+    incr clock_edits [expr {[llength $bypass_plan] + [llength $refeed_plan]}]
 }
 
 if {$timing_clean && !$clock_edits} {
@@ -279,6 +354,37 @@ global_route -start_incremental
 if {$mode eq "func"} {
     foreach entry $planned {
         pads_ahead {*}$entry
+    }
+    if {$::env(ECO_BALANCE)} {
+        set rewired {}
+        foreach pad $bypass_plan {
+            set above [[$pad findITerm A] getNet]
+            set below [[$pad findITerm Y] getNet]
+            foreach iterm [$below getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $above
+                }
+            }
+            utl::info FLW 145 "[$pad getName] taken out"
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $below
+            lappend rewired $above
+        }
+        foreach entry $refeed_plan {
+            lassign $entry input net
+            set old [$input getNet]
+            $input disconnect
+            $input connect $net
+            utl::info FLW 145 "[[$input getInst] getName] fed from [$net getName]"
+            lappend rewired $old $net
+        }
+        foreach net $rewired {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            est::estimate_parasitic_net [sta::find_net [$net getName]]
+        }
     }
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
