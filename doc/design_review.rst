@@ -12,7 +12,7 @@ Tunny-OCE Design Review
 
 Before design work began, the plan was reviewed against the requirements by readers who had no part in it. They worked concrete cases through it step by step and reported only the faults they could show, each with its failing case. The plan was then fixed. Table 1 keeps each finding with its severity, the fix and the test or run that covers it.
 
-The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their plusargs (test=NAME), and the project's own scripts. Every testbench run passed under ``signoff run`` in run 2026-12-23_release_1_2. Runs of the flow are named as in the table of runs, and the results of every check are given in the Tunny-OCE Specification, section 11.
+The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their plusargs (test=NAME), and the project's own scripts. Every testbench run passed under ``signoff run`` in run 2026-12-24_reset_timing_layout. Runs of the flow are named as in the table of runs, and the results of every check are given in the Tunny-OCE Specification, section 11.
 
 .. list-table:: Table 1  Findings on the plan
    :header-rows: 1
@@ -83,7 +83,7 @@ The covering tests are runs of the testbench tb/tunny_oce_tb.sv, named by their 
      - Taking the SRAM clock pins about 55 ps early to meet their 50 ps hold leaves 25 ps for the register tree, and the skew lands at 77 to 86 ps against 80 ps.
      - medium
      - No 55 ps offset. Each SRAM clock is aimed 15 ps before the registers' mean and fed from higher up only when that brings it closer, which keeps the SRAMs inside the registers' own spread, so the skew does not grow. The 55 ps case worked again with 15 ps: the ECO's balance steps of about 18 ps put an SRAM at most 24 ps before the mean, where the registers of release 1.0 reached 27.8 ps before it. Hold buffers on the SRAM inputs are in the budget.
-     - hold at FF by sign-off and skew by scripts/check_clock.tcl on the final design of run 2026-12-23_release_1_2: SRAM inputs meet hold at every corner, 1,834 hold buffers end at SRAM inputs (passed); skew 70.3 ps with the SRAM clock pins at 270.8 to 299.7 ps against a mean of 291.0 ps and registers from 270.8 ps (passed)
+     - hold at FF by sign-off and skew by scripts/check_clock.tcl on the final design of run 2026-12-24_reset_timing_layout: SRAM inputs meet hold at every corner, by 1.2 ps at FF at the worst, 1,279 hold buffers end at SRAM inputs (passed); skew 46.5 ps with the SRAM clock pins at 257.6 to 267.7 ps against a mean of 277.3 ps, the earliest sink at 257.6 ps (passed)
    * - R13
      - A sector with TLAST at beat 299, a missing TLAST or a header change at beat 256, a start during Ingest, a ring word in the first cycles after ring reset, and a chain hop between clock domains in shift with the clocks out of phase have no stated outcome.
      - medium

@@ -7,7 +7,7 @@
 Tunny-OCE Integration Notes
 ===========================
 
-Tunny-OCE is delivered as one hard macro, tunny_oce, built flat on ASAP7 with its eight SRAMs inside. These notes give what the SoC needs to place, supply, clock, constrain and test it. Figures come from run 2026-12-23_release_1_2, built by ``make signoff`` from a clean checkout at commit 53f2dda for release 1.2, which the sign-off command passed (Tunny-OCE Closure Note, section 1), unless another run is named. The outline, pins and power grid are those of release 1.0. Figures that rest on the typical-only SRAM views are estimates (section 9).
+Tunny-OCE is delivered as one hard macro, tunny_oce, built flat on ASAP7 with its eight SRAMs inside. These notes give what the SoC needs to place, supply, clock, constrain and test it. Figures come from run 2026-12-24_reset_timing_layout, built by ``make signoff`` in a clean checkout at commit b4a972a and, from the ECO stage on, at commit 7a38947 in the same build, which the sign-off command passed (Tunny-OCE Closure Note, section 1), unless another run is named. The outline, pins and power grid are those of release 1.0. Figures that rest on the typical-only SRAM views are estimates (section 9).
 
 1 Outline and pins
 ==================
@@ -44,17 +44,17 @@ clk runs at 1.0 GHz and ring_clk at 100 MHz, asynchronous to each other in func 
 .. table:: Table 2  Clock arrival that the constraints count from
    :align: left
 
-   ============  =====  ======  ========  ==============================================
+   ============  =====  ======  ========  ===============================================================
    Clock         Mode   Corner  Mean      Reference register (clock pin)
-   ============  =====  ======  ========  ==============================================
-   clk           func   SS      291.0 ps  u_buffer_manager.entry_data[317]$_DFFE_PP_/CLK
-   clk           func   FF      181.0 ps  u_buf1.read_taken[13]$_DFF_P_/CLK
-   ring_clk      func   SS      300.9 ps  u_ring_node.mirror[115]$_DFFE_PP_/CLK
-   ring_clk      func   FF      179.2 ps  u_ring_node.request_code[0]$_DFFE_PP_/CLK
-   tester_clock  shift  SS      287.4 ps  u_sb2.read_data[124]$_DFFE_PP_/CLK
-   ============  =====  ======  ========  ==============================================
+   ============  =====  ======  ========  ===============================================================
+   clk           func   SS      277.3 ps  u_column_issue.g_write_data[1].g_entry.flag_hold[1]$_DFF_P_/CLK
+   clk           func   FF      173.0 ps  u_accumulator.bank_address[8]$_DFF_P_/CLK
+   ring_clk      func   SS      302.7 ps  u_ring_node.mirror[150]$_DFFE_PP_/CLK
+   ring_clk      func   FF      180.6 ps  u_ring_node.ring_tree_n$_DFF_P_/CLK
+   tester_clock  shift  SS      274.8 ps  u_column_issue.buffer_write_data[47]$_DFFE_PP_/CLK
+   ============  =====  ======  ========  ===============================================================
 
-The mean counts from the input of the assumed buffer. Of the 291.0 ps at SS, about 25.3 ps is that buffer driving the 15 fF of the clk pin and its wire to the root buffer (measured on release 1.0.1's layout, whose clock input is the same), and the rest runs from the clk pin with an ideal edge. Release 1.0 gave this second part alone, as 261.3 ps. The SoC's last clock buffer stands where the assumed one does, so the SoC builds its tree so that the input of that buffer plus 291.0 ps at SS (181.0 ps at FF) is the arrival at the block's registers. The inner decoder, which exchanges both streams flop to flop with the block, must be built to the same figure. A slower edge at the clk pin lengthens the part from the pin by 2.2 ps at 10 ps, 6.1 ps at 30 ps and 10.4 ps at 60 ps at SS (release 1.0.1's layout). The registers of clk spread over 70.3 ps at SS in release 1.2, and the ring tree is built to the core's insertion delay, so that one tester clock can drive both clock pins in shift mode.
+The mean counts from the input of the assumed buffer. Of the 277.3 ps at SS, about 25.3 ps is that buffer driving the 15 fF of the clk pin and its wire to the root buffer (measured on release 1.0.1's layout, whose clock input is the same), and the rest runs from the clk pin with an ideal edge. Release 1.0 gave this second part alone, as 261.3 ps. The SoC's last clock buffer stands where the assumed one does, so the SoC builds its tree so that the input of that buffer plus 291.0 ps at SS (181.0 ps at FF) is the arrival at the block's registers. The inner decoder, which exchanges both streams flop to flop with the block, must be built to the same figure. A slower edge at the clk pin lengthens the part from the pin by 2.2 ps at 10 ps, 6.1 ps at 30 ps and 10.4 ps at 60 ps at SS (release 1.0.1's layout). The registers of clk spread over 70.3 ps at SS in release 1.2, and the ring tree is built to the core's insertion delay, so that one tester clock can drive both clock pins in shift mode.
 
 4 Port budgets
 ==============
@@ -89,7 +89,7 @@ A ring reset alone stops the ring node at once. ring_out_valid and irq fall, rin
 6 Scan
 ======
 
-Full scan runs in 8 chains from scan_in[7:0] to scan_out[7:0], each of 1,416 flops, with 3 lockup latches where chains pass between the clk and ring_clk flops. The scan flops' outputs are inverted (SDFHx1 has only QN), so a chain inverts its data at every flop. In shift mode scan_en is 1 and one 10 ns tester clock drives both clk and ring_clk. In func mode the SoC must hold scan_en and scan_in at 0. The order of every chain is written to scan_chains.txt beside the final database, and tests/scan_shift/run.sh shifts a pattern through every chain of the final netlist.
+Full scan runs in 8 chains from scan_in[7:0] to scan_out[7:0], three of 1,416 flops and five of 1,417, with 3 lockup latches where chains pass between the clk and ring_clk flops. The scan flops' outputs are inverted (SDFHx1 has only QN), so a chain inverts its data at every flop. In shift mode scan_en is 1 and one 10 ns tester clock drives both clk and ring_clk. In func mode the SoC must hold scan_en and scan_in at 0. The order of every chain is written to scan_chains.txt beside the final database, and tests/scan_shift/run.sh shifts a pattern through every chain of the final netlist.
 
 7 Views
 =======
@@ -141,17 +141,17 @@ The read-back times every port bit, data edge, clock and check, at both corners,
    ======  =====  =======  ====  ===============  ================  ================================
    Corner  Check  Ports    Arcs  Most optimistic  Most pessimistic  Most pessimistic arc
    ======  =====  =======  ====  ===============  ================  ================================
-   SS      setup  inputs   208   -0.0             -3.3              rst_n rise, ring_clk
-   SS      setup  outputs  234   +0.3             -0.1              ring_out_data[0] rise, ring_clk
-   SS      hold   inputs   205   -0.1             -17.2             s_axis_tdata[23] rise, clk
-   SS      hold   outputs  234   +0.1             -0.2              scan_out[0] fall, clk
-   FF      setup  inputs   208   -0.0             -3.0              s_axis_tdata[23] rise, clk
-   FF      setup  outputs  234   +0.4             -0.0              m_axis_tuser[20] fall, clk
-   FF      hold   inputs   205   -0.1             -6.5              s_axis_tdata[23] rise, clk
-   FF      hold   outputs  234   +0.0             -0.4              ring_out_data[13] fall, ring_clk
+   SS      setup  inputs   208   -0.0             -2.0              s_axis_tuser[15] fall, clk
+   SS      setup  outputs  234   +0.5             -0.1              ring_out_data[10] rise, ring_clk
+   SS      hold   inputs   205   -0.1             -12.4             ring_rst_n rise, ring_clk
+   SS      hold   outputs  234   +0.1             -0.4              scan_out[0] rise, clk
+   FF      setup  inputs   208   +0.0             -2.3              ring_rst_n rise, ring_clk
+   FF      setup  outputs  234   +0.4             +0.0              m_axis_tdata[15] fall, clk
+   FF      hold   inputs   205   -0.0             -4.5              s_axis_tuser[10] rise, clk
+   FF      hold   outputs  234   +0.0             -0.4              ring_out_data[11] fall, ring_clk
    ======  =====  =======  ====  ===============  ================  ================================
 
-No arc of the 1,762 is optimistic by more than 0.4 ps. The largest pessimism is on inputs and comes from the capacitance that each model gives the SoC's driver. On hold, the early model gives it the pins alone, so the driver is faster than on the routed net: s_axis_tdata[23] is 17.2 ps pessimistic at SS. On setup, the late model lumps the whole net on the driver, and rst_n is 3.3 ps pessimistic at SS. Outputs agree within 0.4 ps.
+No arc of the 1,762 is optimistic by more than 0.5 ps. The largest pessimism is on input hold: ring_rst_n is 12.4 ps pessimistic at SS and s_axis_tuser[10] 4.5 ps at FF. On setup no input arc is more than 2.3 ps pessimistic, and outputs agree within 0.5 ps. In release 1.2 the input pessimism was traced to the capacitance that each model gives the SoC's driver, and the arcs of this build were not traced again.
 
 7.3 Models of release 1.0
 -------------------------

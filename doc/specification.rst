@@ -377,7 +377,7 @@ The floorplan decides the shape of the tree. Two channels, 12.22 um wide in the 
 
 Setup and hold are then repaired on the propagated tree, with a hold margin of 3 ps in functional mode. Hold is repaired with the kit's hold buffers HB1xp67 to HB4xp67 first, which give about 2.4 times a BUFx2's delay per area, and with plain buffers for the paths whose setup cannot take a hold buffer's delay. The flow's dont_use list bars the xp67 cells from every other repair. The margin rests on the placement estimate against the extraction of release 1.0: nine hold endpoints in ten were extracted no more than 3 ps worse than estimated in every class (run 2026-12-22_buffer_causes), and the ECO repairs the rest on the extraction. Shift mode is repaired in a session of its own, in which the port paths are held 40 ps early. In that session the case analysis on scan_en is lifted and scan_en is not timed, because with scan_en held at 1 OpenSTA leaves the scan inputs of the flops behind clock gates untimed, while sign-off times them. scan_en is a constant in each mode, so its own paths have no check in either.
 
-Placement estimates put the channel trees and the SRAM clocks 15 to 33 ps later against the rest of the tree than extraction does. The ECO stage therefore balances the tree once more on the extracted routed design, in its first round only: each channel feed and clock gate that leads the mean of all registers, and each SRAM clock buffer that leads the mean less 15 ps, gets as many BUFx16f buffers ahead of it as its lead holds buffer delays of 18 ps, rounded to the nearest. The design of release 1.2 has 70.3 ps of skew and 341.1 ps of insertion delay (run 2026-12-23_release_1_2). Its latest sinks are the buffer manager's gated registers below one leaf of the east channel, and its earliest the SRAM clock pin of u_buf0 and the accumulator's gated registers (scripts/skew_contributors.tcl). The runs that set these steps are recorded in 2026-12-20_clock_tree, 2026-12-21_first_signoff, 2026-12-21_designed_tree, 2026-12-21_clean_rehearsal, 2026-12-21_clean_signoff, 2026-12-21_clean_rebuild and 2026-12-22_sram_clock_lead.
+Placement estimates put the channel trees and the SRAM clocks 15 to 33 ps later against the rest of the tree than extraction does. The ECO stage therefore balances the tree once more on the extracted routed design, in its first round only: each channel feed and clock gate that leads the mean of all registers, and each SRAM clock buffer that leads the mean less 15 ps, gets as many BUFx16f buffers ahead of it as its lead holds buffer delays of 18 ps, rounded to the nearest. A clock gate that lags the mean loses as many of the delay buffers that the clock stage put ahead of it as its lag holds, and a far copy of a leaf buffer whose driver is a far copy on the other side of an SRAM is fed from that driver's original. The main line's design has 46.5 ps of skew and 304.0 ps of insertion delay (run 2026-12-24_reset_timing_layout). The runs that set these steps are recorded in 2026-12-20_clock_tree, 2026-12-21_first_signoff, 2026-12-21_designed_tree, 2026-12-21_clean_rehearsal, 2026-12-21_clean_signoff, 2026-12-21_clean_rebuild, 2026-12-22_sram_clock_lead and 2026-12-24_reset_timing_layout.
 
 The ECO stage then repairs the extracted design in two sessions, slew, setup and hold in func mode and hold in shift mode, each with a 10 ps hold margin, and routes every net again along its guides. Setup is repaired up to 30 ps, because a reroute of every net has moved the worst setup slack by 37 ps. A net that a repair changes loses its extracted parasitics and is estimated from placement, so the repair sees each split net at its new load. Shift mode is repaired here because its hold checks at the scan ports and between the two clock domains exist in no functional path, and its clock is the routed tree. The stage runs up to two rounds and stops at the first that finds nothing to repair (run 2026-12-21_eco_both_modes). The shift session lifts the case analysis on scan_en as the clock stage does, so it times the scan inputs behind the clock gates. Before this, three chain heads in gated domains were never repaired and missed shift hold by 32.7 ps at SS (run 2026-12-21_clean_rebuild).
 
@@ -388,7 +388,7 @@ The supplies are VDD and VSS. The grid has M1 and M2 followpins along the rows, 
 
 Static IR drop must stay within 3% of 0.63 V, which is 18.9 mV, on each rail. Tunny-OCE is one flat level, so the whole limit belongs to it and is not shared out between levels. Each 256x128 is taken at 3 mW and each 256x256 at 5 mW, 30 mW in all or about 48 mA at 0.63 V, drawn through the M5 straps along the two stacks. The logic's power comes from the activity of the sustained workload run of the testbench.
 
-Sign-off measured power and static IR drop on the final design of run 2026-12-23_release_1_2, with the activity of the workload run on the final netlist, at its typical corner and with each supply fed over its M9 pins. Both are estimates, because the SRAM power is the figure given above. Table 12 gives the result.
+Sign-off measured power and static IR drop on the final design of run 2026-12-24_reset_timing_layout, with the activity of the workload run on the final netlist, at its typical corner and with each supply fed over its M9 pins. Both are estimates, because the SRAM power is the figure given above. Table 12 gives the result.
 
 .. table:: Table 12  Power and static IR drop
    :align: left
@@ -405,19 +405,19 @@ Table 12a gives the power by group, from sign-off's power of each instance (scri
 .. table:: Table 12a  Power by group, workload activity, TT
    :align: left
 
-   ==============  ======  ========  =========  =======  ========
-   Group           Cells   Internal  Switching  Leakage  Total
-   ==============  ======  ========  =========  =======  ========
-   SRAMs           8       21.57 mW  0.19 mW    1.03 mW  22.79 mW
-   registers       11,339  9.31 mW   0.80 mW    0.03 mW  10.14 mW
-   clock tree      816     3.84 mW   3.42 mW    0.01 mW  7.26 mW
-   logic           41,334  0.74 mW   1.00 mW    0.01 mW  1.74 mW
-   slew buffers    3,459   0.18 mW   0.93 mW    0.00 mW  1.11 mW
-   hold buffers    4,581   0.09 mW   0.13 mW    0.00 mW  0.22 mW
-   port buffers    212     0.03 mW   0.04 mW    0.00 mW  0.07 mW
-   SRAMs, stated                                         30.00 mW
-   sign-off                                              73.34 mW
-   ==============  ======  ========  =========  =======  ========
+   =============  ======  ========  =========  =======  ========
+   Group          Cells   Internal  Switching  Leakage  Total
+   =============  ======  ========  =========  =======  ========
+   SRAMs          8       21.57 mW  0.20 mW    1.03 mW  22.80 mW
+   registers      11,344  9.31 mW   0.81 mW    0.03 mW  10.15 mW
+   clock tree     813     3.81 mW   3.41 mW    0.01 mW  7.22 mW
+   logic          41,327  0.74 mW   1.01 mW    0.01 mW  1.76 mW
+   slew buffers   3,520   0.19 mW   0.95 mW    0.00 mW  1.14 mW
+   hold buffers   4,053   0.07 mW   0.10 mW    0.00 mW  0.17 mW
+   port buffers   212     0.03 mW   0.04 mW    0.00 mW  0.07 mW
+   SRAMs, stated                                        30.00 mW
+   sign-off                                             73.31 mW
+   =============  ======  ========  =========  =======  ========
 
 Outside the SRAMs the clock dominates: the registers' clock pins and the tree take 17.4 of 20.6 mW. The standard cells leak 0.045 mW at TT, so a change of threshold voltage recovers almost nothing at this corner.
 
@@ -433,18 +433,18 @@ Table 13 gives the main sizes and margins, as planned and as measured from 2026-
    Item                Plan                                             Basis of the plan                                                        Measured                                     Run or script
    ==================  ===============================================  =======================================================================  ===========================================  =============================
    LANES               2                                                nearest 48,000 cells                                                     2                                            2026-12-20_synth_lanes
-   Cells               about 48,000 at LANES 2, about 60% in the lanes  each lane about 60 GF multipliers, 4 inversions and 1,500 pipeline bits  56,075 at synthesis, 61,745 routed           2026-12-23_release_1_2
-   Standard-cell area  about 6,500 um2 with scan                        10,000 scan flops at 0.37 um2 and 38,000 gates at 0.07 um2               8,743 um2 with scan flops, 9,582 um2 routed  2026-12-23_release_1_2
+   Cells               about 48,000 at LANES 2, about 60% in the lanes  each lane about 60 GF multipliers, 4 inversions and 1,500 pipeline bits  56,063 at synthesis, 61,273 routed           2026-12-24_reset_timing_layout
+   Standard-cell area  about 6,500 um2 with scan                        10,000 scan flops at 0.37 um2 and 38,000 gates at 0.07 um2               8,740 um2 with scan flops, 9,540 um2 routed  2026-12-24_reset_timing_layout
    Core area           about 41,300 um2                                 section 8.1                                                              45,599 um2, 231.98 x 196.56 um               2026-12-21_one_commit_signoff
    Utilization         53% at the start                                 specification                                                            52.8% after global placement                 2026-12-21_one_commit_signoff
-   Logic per stage     about 840 ps at SS                               (1,000 - 30 - 60 - 25) / 1.05                                            worst setup slack +23.4 ps, extracted        2026-12-23_release_1_2
+   Logic per stage     about 840 ps at SS                               (1,000 - 30 - 60 - 25) / 1.05                                            worst setup slack +48.0 ps, extracted        2026-12-24_reset_timing_layout
    GF multiply         250 to 300 ps at SS, LVT                         AND plane, 4-level XOR tree, 2-level reduction                           not measured on its own
    SRAM read           about 250 ps, estimate                           220 ps with the 10% derate of a typical-only view                        read path slack +564.6 ps, estimate          2026-12-20_placed
-   SRAM hold           1,488 inputs at 50 ps at FF, estimate            hold buffers and SRAM clocks 15 ps ahead                                 1,834 hold buffers, met at FF, estimate      2026-12-23_release_1_2
+   SRAM hold           1,488 inputs at 50 ps at FF, estimate            hold buffers and SRAM clocks 15 ps ahead                                 1,279 hold buffers, met at FF, estimate      2026-12-24_reset_timing_layout
    Stream input path   about 440 ps                                     (1,000 - 450 - 30 - 25 - 30) / 1.05                                      slack +152.2 ps                              2026-12-20_placed
    Stream output path  about 455 ps                                     (1,000 - 400 - 30 - 60 - 30) / 1.05                                      slack +250.6 ps                              2026-12-20_placed
-   Insertion delay     at most 350 ps at SS                             specification                                                            341.1 ps                                     scripts/check_clock.tcl
-   Skew                at most 80 ps                                    specification                                                            70.3 ps                                      scripts/check_clock.tcl
+   Insertion delay     at most 350 ps at SS                             specification                                                            304.0 ps                                     scripts/check_clock.tcl
+   Skew                at most 80 ps                                    specification                                                            46.5 ps                                      scripts/check_clock.tcl
    Fanout              at most 32 loads per register                    counted through buffers and inverters                                    29 on the routed design                      scripts/check_fanout.tcl
    SLVT                at most 25% of cells                             the SoC's leakage budget                                                 no SLVT cell                                 scripts/check_vt.tcl
    Column latency      11 of at most 16 edges                           section 5                                                                11 for 0 to 4 erasures                       test=decode
@@ -452,13 +452,13 @@ Table 13 gives the main sizes and margins, as planned and as measured from 2026-
 
 The first synthesis settled the lane count (run 2026-12-20_synth_lanes). LANES = 2 gave 55,082 cells, of which 4,185 were buffers and ties, and LANES = 1 gave 45,467 cells, of which 42,057 were logic cells. Sign-off counts the planned size with buffers and ties aside. On that count LANES = 2 lies 2,897 cells above 48,000 and LANES = 1 lies 5,943 below, so LANES stays 2. Each lane adds about 9,600 cells, and LANES = 4 was not synthesized.
 
-The placed figures were taken after repair at SS with ideal clocks, placement parasitics, 5% derate on cells and nets and 10% on the SRAMs. The figures of run 2026-12-23_release_1_2 are the routed design's, with extracted parasitics, from sign-off or from the project's scripts as named.
+The placed figures were taken after repair at SS with ideal clocks, placement parasitics, 5% derate on cells and nets and 10% on the SRAMs. The figures of run 2026-12-24_reset_timing_layout are the routed design's, with extracted parasitics, from sign-off or from the project's scripts as named.
 
 The logic between two registers may take about 840 ps at SS. The 1,000 ps period loses 30 ps of setup uncertainty, about 60 ps of clock-to-output and 25 ps of setup, and the rest is divided by 1.05 for the 5% derate. Skew is not in this figure. The stages inside a lane are local and see little of it. The bank bus from the capture register to the lane input register (E1 to E2) spans the die, and with the full 80 ps of skew against it, about 760 ps remain for the wire and its repeaters. A GF(2^8) multiplier takes 250 to 300 ps with LVT cells, so a lane stage with one level of multiplication and its XOR sum leaves room for the wire and for the fanout of the slot constants.
 
 The macro's clock-to-output is about 220 ps on its typical-only view. With the 10% derate that such a view takes, it is about 250 ps, so the capture register at the macro's pins keeps most of the cycle for setup and skew. This is an estimate.
 
-Each SRAM input needs 50 ps of hold at FF on the typical-only model. The eight macros have 1,488 inputs, 138 on each 256x128 (128 data, 8 address and 2 enables) and 266 on each 256x256. Clocking the SRAM pins about 55 ps early would leave the register tree 25 ps and put the skew at 77 to 86 ps against 80 ps. A lead of 15 ps instead keeps every SRAM inside the registers' own spread of arrivals: the ECO's balance moves an SRAM clock in steps of about 18 ps, so an SRAM lands at most 24 ps before the mean, where the registers reach 28 ps before it. With the kit's hold buffers, which give about 2.4 times a BUFx2's delay per area, the SRAM inputs took 1,788 hold buffers in release 1.1 and 1,834 in release 1.2, against 5,983 BUFx2 in release 1.0 (runs 2026-12-22_sram_clock_lead, 2026-12-22_release_1_1 and 2026-12-23_release_1_2). These figures are estimates.
+Each SRAM input needs 50 ps of hold at FF on the typical-only model. The eight macros have 1,488 inputs, 138 on each 256x128 (128 data, 8 address and 2 enables) and 266 on each 256x256. Clocking the SRAM pins about 55 ps early would leave the register tree 25 ps and put the skew at 77 to 86 ps against 80 ps. A lead of 15 ps instead keeps every SRAM inside the registers' own spread of arrivals: the ECO's balance moves an SRAM clock in steps of about 18 ps, so an SRAM lands at most 24 ps before the mean, where the registers reach 28 ps before it. With the kit's hold buffers, which give about 2.4 times a BUFx2's delay per area, the SRAM inputs took 1,788 hold buffers in release 1.1, 1,834 in release 1.2 and 1,279 on the main line, against 5,983 BUFx2 in release 1.0 (runs 2026-12-22_sram_clock_lead, 2026-12-22_release_1_1, 2026-12-23_release_1_2 and 2026-12-24_reset_timing_layout). These figures are estimates.
 
 The stream ports are flop to flop with the inner decoder, and their delays (Tunny-OCE Interface Specification, section 1.2) count from the mean clock arrival at the port registers. A port register may sit 30 ps from the mean. The input path inside the block therefore has about 440 ps and the output path about 455 ps, as Table 13 derives, and both are short runs from the north band to the north edge. The ring ports and irq keep more than 5 ns inside the block.
 
@@ -488,7 +488,7 @@ Tunny-OCE is one flat level with no hardened block inside, so flat timing across
 11.1 Testbench
 --------------
 
-The self-checking testbench tb/tunny_oce_tb.sv checks every output beat, every ring word and every register read against the reference model, with the assertions of the RTL active. Table 15 lists its twelve runs, which are named by their plusargs (test=NAME). All of them passed at LANES 2 under ``signoff run`` in run 2026-12-23_release_1_2, on the RTL and on the synthesized and final netlists.
+The self-checking testbench tb/tunny_oce_tb.sv checks every output beat, every ring word and every register read against the reference model, with the assertions of the RTL active. Table 15 lists its twelve runs, which are named by their plusargs (test=NAME). All of them passed at LANES 2 under ``signoff run`` in run 2026-12-24_reset_timing_layout, on the RTL and on the synthesized and final netlists.
 
 .. table:: Table 15  Testbench runs
    :align: left
@@ -549,7 +549,7 @@ The last mutant is not equivalent at other lane counts. At LANES 1 the unchanged
 11.3 Project scripts
 --------------------
 
-Table 18 gives the project's own checks. The results on the final design are from run 2026-12-23_release_1_2. Each damaged input was made by the check's fault target of the Makefile on the final design of run 2026-12-23_release_1_2 or, for the floorplan, on its placed design, and each check failed on it. The read-back of the views also failed on a copy of the views whose LEF had lost the irq pin (run 2026-12-22_timing_models). The fanout check failed on real designs, which section 10 and run 2026-12-23_port_faults describe.
+Table 18 gives the project's own checks. The results on the final design are from run 2026-12-24_reset_timing_layout. Each damaged input was made by the check's fault target of the Makefile on the final design of run 2026-12-24_reset_timing_layout or, for the floorplan, on its placed design, and each check failed on it. The read-back of the views also failed on a copy of the views whose LEF had lost the irq pin (run 2026-12-22_timing_models). The fanout check failed on real designs, which section 10 and run 2026-12-23_port_faults describe.
 
 .. table:: Table 18  Project scripts
    :align: left
@@ -563,11 +563,11 @@ Table 18 gives the project's own checks. The results on the final design are fro
    tests/run_lanes.sh           lane bench for 0 to 4 erasures, and Decode at LANES 1, 2 and 4                                                       4 passed, lane latency 9 edges, Decode issue 4,096, 2,048 and 1,024 cycles
    scripts/check_floorplan.tcl  floorplan and scan targets on the placed design                                                                      9 passed, utilization 52.9%, aspect 1.18                                    failed with u_sb0 turned R0
    scripts/check_fanout.tcl     loads of every register through buffers and inverters                                                                passed, 29 loads at most                                                    failed on runs 2026-12-20_placed and _frozen_route
-   scripts/check_clock.tcl      insertion delay, skew and port registers at SS and FF                                                                insertion 341.1 ps, skew 70.3 ps, port registers +24.1 ps, all passed       failed with four delay cells ahead of one clock pin
+   scripts/check_clock.tcl      insertion delay, skew and port registers at SS and FF                                                                insertion 304.0 ps, skew 46.5 ps, port registers +17.2 ps, all passed       failed with four delay cells ahead of one clock pin
    scripts/check_vt.tcl         SLVT share                                                                                                           0% passed                                                                   failed with a third of the cells turned SLVT
-   scripts/check_scan.tcl       chains, balance, lockups, synchronizer ends, scan enable                                                             5 passed, 8 chains of 1,416 flops                                           failed with the first lockup latch taken out
+   scripts/check_scan.tcl       chains, balance, lockups, synchronizer ends, scan enable                                                             5 passed, 8 chains of 1,416 and 1,417 flops                                 failed with the first lockup latch taken out
    scripts/check_layers.tcl     signal and supply layers                                                                                             2 passed, signals to M7                                                     failed with a signal wire on M8
-   tests/scan_shift/run.sh      a pattern shifted through every chain of the netlist                                                                 passed, 8 chains in 1,672 cycles                                            1 of 8 chains failed with one flop's SI tied to its QN
+   tests/scan_shift/run.sh      a pattern shifted through every chain of the netlist                                                                 passed, 8 chains in 1,673 cycles                                            1 of 8 chains failed with one flop's SI tied to its QN
    scripts/read_views.sh        the hand-off views read back, every port arc of the models against flat timing                                       PASS, 238 signal pins, 1,762 arcs, none over 2 ps optimistic                failed on the one SS arc made 10 ps short
    ===========================  ===================================================================================================================  ==========================================================================  ======================================================
 
@@ -578,4 +578,4 @@ Some scripts measure without judging, for the run records: scripts/cell_classes.
 11.4 Not yet run
 ----------------
 
-``make signoff`` ran at one commit from an empty build folder to the own checks in run 2026-12-23_release_1_2, at commit 53f2dda. Release 1.2 was not rebuilt a second time. The bench was not run at LANES 1 and 4 with the new cases beyond the Decode runs of tests/run_lanes.sh.
+``make signoff`` ran from an empty build folder to the own checks in run 2026-12-24_reset_timing_layout at commit b4a972a, and again in the same build at commit 7a38947, which kept stages 1 to 11 by their content stamps and ran the ECO stage and everything after it. The main line was not rebuilt from an empty build folder at 7a38947, which a release needs. The bench was not run at LANES 1 and 4 with the new cases beyond the Decode runs of tests/run_lanes.sh.
