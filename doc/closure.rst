@@ -12,7 +12,7 @@ Tunny-OCE Closure Note
 
 Tunny-OCE release 1.2, commit f034c1e, is still the current release (run 2026-12-23_release_1_2). The main line at commit 7a38947 ends SIGNOFF PASS with every own check passing, in a build of two passes, and is not yet a release. Run 2026-12-24_reset_timing_layout built it with ``make signoff`` in a fresh clone with an empty build folder. A first pass at commit b4a972a ran from synthesis to the own checks and ended SIGNOFF PASS, but scripts/check_clock.tcl failed on skew and port registers. After the ECO change of 7a38947 a second pass in the same build kept stages 1 to 11 by their content stamps, whose inputs are the same at both commits, and ran the ECO stage, the views, the sign-off command and the own checks again. The sign-off command ended SIGNOFF PASS with 27 checks passed and seven not applicable (lock, frozen, antenna, rebuilt, levels, faults, record), and every own check passed. The lock was not compared in that run, because the clone had no lock beside it. A release needs one pass of ``make signoff`` from an empty build folder at the released commit (Tunny-OCE Releases, section 1), and that rebuild at 7a38947 has not run.
 
-The main line changes the ring node for a core reset (section 5.3). The standard-cell area set for release 1.1, 9,400 um2, is missed at 9,539.9 um2 and stands in signoff/pending, and hold at FF, +1.2 ps, is below the +2.7 ps set for release 1.1. Tunny-OCE Releases, Table 1, lists every release by its commit; releases 1.0.1 (commit 879a800), 1.1 (commit b7e1917) and 1.2 (commit f034c1e) stay buildable from their own commits.
+The main line changes the ring node for a core reset (section 5.3). Release 1.2 keeps the faults that this mends: its command handshake and snapshot take decide on the asynchronously falling copy of the core reset in several flops, and a command or a snapshot can still reach a core reset on the ring edge after rst_n falls. The standard-cell area set for release 1.1, 9,400 um2, is missed at 9,539.9 um2 and stands in signoff/pending, and hold at FF, +1.2 ps, is below the +2.7 ps set for release 1.1. Tunny-OCE Releases, Table 1, lists every release by its commit; releases 1.0.1 (commit 879a800), 1.1 (commit b7e1917) and 1.2 (commit f034c1e) stay buildable from their own commits.
 
 2 Targets
 =========

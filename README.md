@@ -49,7 +49,7 @@ Table 1 gives each target against its measured figure on the main line at 7a3894
 | Coverage | 90% of lines and branches | 100% and 99.51% | `signoff run` |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; the four survivors' unit rules are checked by tests/design_rules/run.sh | `signoff run` |
 
-Closed: the specification, the reference model, the RTL and its testbench, with the ring node's core-reset faults of release 1.2 mended and tested on the main line, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets and the die area, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup and hold in both modes at every corner, the clock targets (insertion, skew, port registers), slew and capacitance, the scan ports' budgets, register fanout, the SLVT share, the scan chains, the four-state reset check, the reset-split check, the hand-off views, each read back, with timing models within 2 ps of flat timing on every port arc, and the targets set for release 1.1 for hold buffers, routed cells, power, setup and skew. Open: the one-pass rebuild of 7a38947 from an empty build folder that a release needs, and the standard-cell area set for release 1.1, 139.9 um2 over its 9,400 um2 (signoff/pending). The main line also keeps less hold margin at FF than release 1.1 was asked for, +1.2 ps against 2.7 ps, in both modes on the path from u_buffer_manager.buffer_data[13] into u_buf0's wd_in[13] (doc/closure.rst, Table 6). That margin was a target of release 1.1 only, and no target was set for the later releases beyond the specification's. Thin margins, weaknesses and what was not run are listed in doc/closure.rst, section 7. The ECO's hold repair can put several HB4xp67 in series on one path, as it did in runs 2026-12-22_hold_buffers_routed and 2026-12-23_reset_split_layout; this build was not searched for such paths. No ECO script or RTL patch is kept outside the flow: the ECO stage is part of `make signoff`. The power, the IR drop and every SRAM path rest on typical-only SRAM views and are estimates.
+Closed: the specification, the reference model, the RTL and its testbench, with the ring node's core-reset faults of release 1.2 mended and tested on the main line, the function checks of sign-off (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), equivalence and RTL comparison of the final netlist, crossings and structure, the floorplan targets and the die area, placement, the macros and the power grid, routing with no marker, DRC and LVS, power and IR drop, setup and hold in both modes at every corner, the clock targets (insertion, skew, port registers), slew and capacitance, the scan ports' budgets, register fanout, the SLVT share, the scan chains, the four-state reset check, the reset-split check, the hand-off views, each read back, with timing models within 2 ps of flat timing on every port arc, and the targets set for release 1.1 for hold buffers, routed cells, power, setup and skew. Open: the one-pass rebuild of 7a38947 from an empty build folder that a release needs, so release 1.2, the current release, still has the ring node's core-reset faults that the main line mends, and the standard-cell area set for release 1.1, 139.9 um2 over its 9,400 um2 (signoff/pending). The main line also keeps less hold margin at FF than release 1.1 was asked for, +1.2 ps against 2.7 ps, in both modes on the path from u_buffer_manager.buffer_data[13] into u_buf0's wd_in[13] (doc/closure.rst, Table 6). That margin was a target of release 1.1 only, and no target was set for the later releases beyond the specification's. Thin margins, weaknesses and what was not run are listed in doc/closure.rst, section 7. The ECO's hold repair can put several HB4xp67 in series on one path, as it did in runs 2026-12-22_hold_buffers_routed and 2026-12-23_reset_split_layout; this build was not searched for such paths. No ECO script or RTL patch is kept outside the flow: the ECO stage is part of `make signoff`. The power, the IR drop and every SRAM path rest on typical-only SRAM views and are estimates.
 
 ## Hand-off
 
