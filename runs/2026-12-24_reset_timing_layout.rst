@@ -45,7 +45,7 @@ The lock was not compared, because the clone had no lock beside it. Every other 
 
 There were two causes. The clock stage had delayed the gate by one buffer, u_icg_delay_2, because on placement estimates its registers came early, and after routing they came 19.7 ps after the mean. The ECO's balance only adds buffers ahead of early branches, so it left the gate as it was. And clkbuf_leaf_69_buffer_clock_far, the clock stage's copy of a leaf for its loads west of an SRAM, was fed from clkbuf_3_6_0_buffer_clock_far at x = 190.9 um, itself a copy for loads east of that SRAM, while the leaf copy sat at x = 147.7 um, near the original branch buffer at x = 139.2 um. Its input wire crossed the SRAM and came back.
 
-The fix (7a38947) adds both edits to the first round's clock balance, on the extracted arrivals: a gate that comes later than the mean by at least half a buffer delay loses as many of its own delay buffers as its lag holds, and a far copy whose driver is a far copy across an SRAM is fed from the original of that driver, when that one is on its own side. Three leaf copies qualified, two of them in the accumulator's gated tree. On the first build's final database, with the changed nets estimated from placement, the two edits gave skew 55.0 ps and the latest port register 21.8 ps after the mean, against 86.6 ps and 33.4 ps.
+The fix (7a38947) adds both edits to the first round's clock balance, on the extracted arrivals: a gate that comes later than the mean by at least half a buffer delay loses as many of its own delay buffers as its lag holds, and a far copy whose driver is a far copy across an SRAM is fed from the original of that driver, when that one is on its own side. Three leaf copies qualified, two of them in the accumulator's gated tree. On the first build's final database, with the changed nets estimated from placement, the two edits gave skew 55.0 ps and the latest stream output register 21.8 ps after the mean of all registers, against 86.6 ps and 33.4 ps by scripts/check_clock.tcl on that database.
 
 3 Second build
 ==============
